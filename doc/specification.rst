@@ -101,16 +101,17 @@ The block runs:
    ``c.x - range_h + g * LANES`` for ``g = 0 .. G - 1``. The best pair may
    change during the pass, but the center and the held vector do not.
 
-All lanes are real candidates, so with four lanes and ``range_h = 8`` a row
-covers columns -8 to +11 around the center. When a block starts, the best pair
+All lanes are real candidates, so with three lanes and ``range_h = 8`` a row
+covers columns -8 to +9 around the center (with four lanes, -8 to +11). When a block starts, the best pair
 is loaded with the first start pair and the cost ``2^24 - 1``, which every
 valid candidate beats. Candidates are compared in the order above (lanes in a
 group from lane 0 up), and a valid candidate replaces the best only when its
 cost is strictly lower. The result is the best pair and its cost.
 
-With the defaults (``range_h = 8``, ``range_v = 4``, four passes) and four
-lanes, a block with eight start pairs has 8 start groups and 4 passes of
-9 rows of 5 groups: 188 groups, 3,008 row reads and 752 candidates.
+With the defaults (``range_h = 8``, ``range_v = 4``, four passes) and three
+lanes (section Size), a block with eight start pairs has 8 start groups and
+4 passes of 9 rows of 6 groups: 224 groups, 3,584 row reads and 672
+candidates.
 
 Units and data flow
 -------------------
@@ -203,10 +204,10 @@ With the defaults and the stream running ahead, block ``n + 1`` starts as soon
 as its disparity window (the window searched in the last pass) is reloaded,
 which takes 80 beats after block ``n``'s last read. The held window was
 reloaded during the last pass, and the source pair earlier. A block then takes
-about 3,008 read cycles, four turns of 11 extra cycles, 80 load cycles and a
-few cycles of start-up, about 3,140 cycles for 752 candidates, so
-``lane_cycles_per_candidate`` is about 4 x 3,140 / 752 = 16.7, against the
-limit of 17.0.
+about 3,584 read cycles, four turns of 11 extra cycles, 80 load cycles and a
+few cycles of start-up, about 3,720 cycles for 672 candidates, so
+``lane_cycles_per_candidate`` is about 3 x 3,720 / 672 = 16.6, against the
+limit of 17.0. With four lanes it would be about 4 x 3,140 / 752 = 16.7.
 
 Both figures of the testbench are measured at the ports. With every block of
 the workload having eight start pairs and ``md_res_ready`` held high, the
@@ -215,8 +216,8 @@ so ``lane_cycles_per_candidate`` is ``LANES`` times the cycles from the second
 block's result to the last block's result, over the candidates of the blocks
 from the second to the one before the last. ``turn_cycles`` follows from the
 latency of one block searched alone with ``passes`` = 1, 2, 3 and 4: each
-extra pass adds ``16 G`` read cycles and one turn of ``turn_cycles - 1`` extra
-cycles.
+extra pass adds ``16 (2 range_v + 1) G`` read cycles and one turn of
+``turn_cycles - 1`` extra cycles.
 
 Memories
 --------
@@ -367,7 +368,13 @@ Size
 
 ``LANES`` moves the size most. It is set within 3 to 5 after the first
 synthesis to come nearest 50,000 cells in the routed netlist (fill, tap and
-decap aside).
+decap aside). The plan below assumed 8,000 cells a lane. The first synthesis,
+at four lanes, gave 105,851 cells, of which each lane is about 21,000 (its 64
+coefficient accumulators, magnitude trees and the residual and Hadamard
+stages). Every lane removed saves about a fifth of the block, so three lanes
+come nearest the planned size, and ``LANES`` is 3. The run record of the first
+synthesis gives the arithmetic. The block is then well above 50,000 cells,
+because the lanes are larger than planned, not because of added logic.
 
 ==============================================================  =============
 Part                                                            Planned cells

@@ -1,6 +1,6 @@
 // Bi-prediction search unit, top level
 module bipred_search #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,7 +34,7 @@ module bipred_search #(
 );
 
   logic test_enable;
-  logic core_hold;
+  logic core_hold_next;
   logic core_reset;
   logic ring_hold;
   logic ring_reset;
@@ -140,7 +140,8 @@ module bipred_search #(
   reset_sync u_core_reset (
     .clk(clk),
     .reset_n_pin(rst_n),
-    .hold_ports(core_hold),
+    .hold_ports(),
+    .hold_ports_next(core_hold_next),
     .reset(core_reset)
   );
 
@@ -148,6 +149,7 @@ module bipred_search #(
     .clk(ring_clk),
     .reset_n_pin(ring_rst_n),
     .hold_ports(ring_hold),
+    .hold_ports_next(),
     .reset(ring_reset)
   );
 
@@ -155,7 +157,7 @@ module bipred_search #(
   stream_slice #(.WIDTH(143)) u_load_slice (
     .clk(clk),
     .reset(core_reset),
-    .hold(core_hold),
+    .hold_next(core_hold_next),
     .in_valid(load_valid),
     .in_ready(load_ready),
     .in_data({load_tag, load_data}),
@@ -167,7 +169,7 @@ module bipred_search #(
   stream_slice #(.WIDTH(96)) u_request_slice (
     .clk(clk),
     .reset(core_reset),
-    .hold(core_hold),
+    .hold_next(core_hold_next),
     .in_valid(md_req_valid),
     .in_ready(md_req_ready),
     .in_data(md_req_data),
@@ -179,7 +181,7 @@ module bipred_search #(
   stream_slice #(.WIDTH(64)) u_result_slice (
     .clk(clk),
     .reset(core_reset),
-    .hold(core_hold),
+    .hold_next(core_hold_next),
     .in_valid(result_valid),
     .in_ready(result_ready),
     .in_data(result_data),

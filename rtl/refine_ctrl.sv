@@ -251,6 +251,9 @@ module refine_ctrl #(
   logic                   cost_valid;
   logic [23:0]            cost [LANES];
   logic [LANES-1:0]       beats_best;
+  logic [LANES-1:0][LANES-1:0] lower_lane;
+  logic [LANES-1:0][25:0] best_margin;
+  logic [LANES-1:0][LANES-1:0][25:0] lane_margin;
   logic [LANES-1:0]       winner;
   logic                   compared;
   logic                   compared_last_in_phase;
@@ -694,9 +697,27 @@ module refine_ctrl #(
     end
   end
 
+  // Each comparison is one signed sum, so that synthesis builds a carry-save tree and a
+  // single carry chain instead of an adder followed by a comparator
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      best_margin[k] = 26'(lane_satd[k]) + 26'(rated_rate[k]) - 26'(best_cost);
+      for (int j = 0; j < LANES; j++) begin
+        lane_margin[k][j] = 26'(lane_satd[k]) + 26'(rated_rate[k]) - 26'(lane_satd[j]) - 26'(rated_rate[j]);
+      end
+    end
+  end
+
+  // The cost comparisons are made here, a cycle ahead of the update, so that the
+  // compare-and-update loop holds only the winner's select. This is safe because groups
+  // reach the cost register 16 cycles apart, so best_cost cannot change in between.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       cost[k] <= 24'(lane_satd[k]) + 24'(rated_rate[k]);
+      beats_best[k] <= rated_inside[k] & best_margin[k][25];
+      for (int j = 0; j < LANES; j++) begin
+        lower_lane[k][j] <= lane_margin[k][j][25];
+      end
     end
   end
 
@@ -704,20 +725,20 @@ module refine_ctrl #(
   // and not above any higher lane
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      beats_best[k] = rated_inside[k] & (cost[k] < best_cost);
-    end
-    for (int k = 0; k < LANES; k++) begin
       winner[k] = beats_best[k];
       for (int j = 0; j < LANES; j++) begin
-        if (j < k && beats_best[j] && !(cost[k] < cost[j])) begin
+        if (j < k && beats_best[j] && !lower_lane[k][j]) begin
           winner[k] = 1'b0;
         end
-        if (j > k && beats_best[j] && cost[j] < cost[k]) begin
+        if (j > k && beats_best[j] && lower_lane[j][k]) begin
           winner[k] = 1'b0;
         end
       end
     end
   end
+
+  // Groups never reach the cost register in two consecutive cycles
+  assert property (@(posedge clk) disable iff (reset) cost_valid |-> ~|lane_satd_valid);
 
   always_ff @(posedge clk) begin
     if (reset) begin

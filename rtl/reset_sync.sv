@@ -3,6 +3,7 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n_pin,
   output logic hold_ports,
+  output logic hold_ports_next,
   output logic reset
 );
 
@@ -18,6 +19,7 @@ module reset_sync (
 
   // Ready outputs drop one cycle before the logic enters reset
   assign hold_ports = stage2 | stage3;
+  assign hold_ports_next = stage1 | stage2;
   assign reset = stage3;
 
 endmodule

@@ -4,7 +4,7 @@ module stream_slice #(
 ) (
   input  logic             clk,
   input  logic             reset,
-  input  logic             hold,
+  input  logic             hold_next,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -13,13 +13,12 @@ module stream_slice #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             ready_register;
   logic             skid_valid;
+  logic             skid_next;
   logic [WIDTH-1:0] skid_data;
   logic             in_taken;
   logic             out_open;
 
-  assign in_ready = ready_register & ~hold;
   assign in_taken = in_valid & in_ready;
   assign out_open = ~out_valid | out_ready;
 
@@ -27,16 +26,25 @@ module stream_slice #(
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
-      ready_register <= 1'b1;
     end else if (out_open) begin
       out_valid <= skid_valid | in_taken;
-      skid_valid <= 1'b0;
-      ready_register <= 1'b1;
-    end else if (in_taken) begin
-      skid_valid <= 1'b1;
-      ready_register <= 1'b0;
     end
+  end
+
+  always_comb begin
+    skid_next = skid_valid;
+    if (reset | out_open) begin
+      skid_next = 1'b0;
+    end else if (in_taken) begin
+      skid_next = 1'b1;
+    end
+  end
+
+  // in_ready comes straight from a flop, with the reset hold already applied, so that
+  // it changes only after a clock edge and needs no logic next to the pin.
+  always_ff @(posedge clk) begin
+    skid_valid <= skid_next;
+    in_ready <= ~skid_next & ~hold_next;
   end
 
   // Data
