@@ -69,7 +69,7 @@ window columns onto physical slots with the slot base that it gives in the
 request header (section Request): window column ``x`` (0 to 95) lies in
 physical slot ``(base + x div 8) mod 12``. Because slots wrap, a step of
 sixteen pixels to the next block needs only two new slots in each row, so the
-sender reloads 80 beats of each window instead of 960. The source block is
+sender reloads 80 beats of each window instead of 480. The source block is
 sixteen beats, one a row, and the slot field of a source beat is ignored.
 
 The stream carries blocks in order. For each block it sends the source rows,
@@ -112,7 +112,8 @@ A core reset aborts every transfer. After ``rst_n`` is released the loader
 discards beats (accepting them with ``load_ready`` high and writing nothing)
 until a beat with ``first`` set, which is taken as normal. The sender must
 restart at a block boundary with complete windows (all twelve slots of all
-80 rows), since the window contents after a reset are undefined.
+80 rows, 480 beats each), since the window contents after a reset are
+undefined. Beats discarded in this way never set ``tag_error``.
 
 Request
 -------
@@ -182,8 +183,10 @@ inside a request (before a beat with ``last``) ends that request and starts a
 new one, and the interrupted request is searched with the entries that it had.
 
 The block configuration (search range, lambda, passes and view distance) is
-the one applied when the request's header is taken (section Configuration
-crossing). Requests are searched, and results returned, in order.
+the staged set at the moment the candidate unit takes the request's header
+from the port slice (section Configuration crossing). The candidate unit takes
+a header once the previous request has started its search, so a header can
+wait in the slice for most of a block. Requests are searched, and results returned, in order.
 
 Result
 ------
