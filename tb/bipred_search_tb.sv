@@ -66,6 +66,7 @@ package bipred_search_bench_pkg;
     bit loaded;
     bit wait_loaded;
     bit checked;
+    bit matched;
     bipred_search_model model;
     result_t expected;
     longint load_done_cycle = -1;
@@ -358,11 +359,13 @@ package bipred_search_bench_pkg;
     byte unsigned shadow_source[16][16];
     bit shadow_discarding = 1;
     bit tag_error_expected = 0;
+    realtime tag_error_time = 0;
 
     function void apply_beat(beat_t beat);
       int kind = int'(beat.tag[1:0]);
       int row = int'(beat.tag[8:2]);
       int slot = int'(beat.tag[12:9]);
+      bit error_before = tag_error_expected;
 
       if (shadow_discarding) begin
         if (!beat.tag[13]) return;
@@ -392,6 +395,7 @@ package bipred_search_bench_pkg;
         end
       endcase
 
+      if (tag_error_expected && !error_before) tag_error_time = $realtime;
       if (beat.ends_block && beat.block >= 0) snapshot(blocks[beat.block]);
     endfunction
 
@@ -688,7 +692,8 @@ module bipred_search_tb;
         end else begin
           b.expected = b.model.search(decode_request(b.request), b.cfg, LANES);
           b.checked = 1;
-          st.check("results", md_res_data === b.expected.word,
+          b.matched = md_res_data === b.expected.word;
+          st.check("results", b.matched,
                    $sformatf("block %0d (%s): got t=(%0d,%0d) d=(%0d,%0d) cost %0d, expected t=(%0d,%0d) d=(%0d,%0d) cost %0d",
                              b.index, config_text(b.cfg),
                              signed10(md_res_data[9:0]), signed10(md_res_data[19:10]),
@@ -863,6 +868,13 @@ module bipred_search_tb;
     ring_in_valid = 0;
     st.ring_regs = register_write(st.ring_regs, address, data);
     st.cfg_settle_until = $realtime + 14 * RING_PERIOD;
+  endtask
+
+  // Headers may go 12 ring periods after the frame has left the node, the
+  // latest time at which the new set may reach the staging register
+  task automatic ring_write_timed(int address, logic [15:0] data);
+    ring_write_fast(address, data);
+    st.cfg_settle_until = $realtime - 1.0 + 13 * RING_PERIOD;
   endtask
 
   task automatic ring_write(int address, logic [15:0] data);
@@ -1302,6 +1314,65 @@ module bipred_search_tb;
       wait_ring(15);
       check_status("status_crossing", 1);
     end
+
+    // Write latency, alone and behind the handshake of a write just before it.
+    // The second write is spaced through every ring cycle of that handshake.
+    set_config(make_config(2, 1, 9, 1, 1));
+    wait_settled();
+    for (int step = 0; step < 12; step++) begin
+      b = st.row_block(0);
+      st.queue_load(b);
+      wait_loaded(b);
+      if (step >= 2) begin
+        ring_write_timed(REG_LAMBDA, 16'(20 + step));
+        wait_ring(step - 2);
+      end
+      ring_write_timed(REG_LAMBDA, 16'(40 + step));
+      st.queue_request(b);
+      wait_idle();
+      st.check("write_latency", b.checked && b.matched && b.cfg.lambda == 40 + step,
+               $sformatf("step %0d: header 12 ring periods after the write did not search with lambda %0d",
+                         step, 40 + step));
+    end
+
+    // A write in the middle of a long core reset is part of the set that the
+    // ring sends at the release, so the first header after the reset uses it
+    for (int step = 0; step < 3; step++) begin
+      wait_idle();
+      wait_settled();
+      fork
+        core_reset(300.0, 0.3 + 0.2 * step);
+        begin
+          #(120.0 + 7.0 * step);
+          ring_write_fast(REG_LAMBDA, 16'(70 + step));
+        end
+      join
+      b = st.row_block(0);
+      st.queue_block(b, WINDOW_FULL);
+      wait_idle();
+      st.check("write_in_core_reset", b.checked && b.matched && b.cfg.lambda == 70 + step,
+               $sformatf("step %0d: first block after the reset did not search with lambda %0d", step, 70 + step));
+    end
+
+    // STATUS read 12 ring periods after a bad beat returns the error
+    for (int step = 0; step < 8; step++) begin
+      beat_t beats[$];
+      logic [15:0] value;
+      wait_idle();
+      core_reset(RESET_MIN, 0.1 + 0.1 * step);
+      wait_ring(15);
+      check_status("status_latency", 0);
+      b = st.row_block(0);
+      st.source_beats(b, beats);
+      beats.insert(2 + step, st.make_beat(b.index, STORE_SOURCE, 0, 16 + step, 0, '0));
+      #(1.3 * step);
+      st.queue_beats(beats);
+      while (!st.tag_error_expected) @(posedge clk);
+      while ($realtime < st.tag_error_time + 11 * RING_PERIOD) @(posedge clk);
+      ring_read(REG_STATUS, value);
+      st.check("status_latency", value == 16'd1,
+               $sformatf("step %0d: STATUS reads %h 12 ring periods after the bad beat", step, value));
+    end
   endtask
 
   task automatic test_backpressure();
@@ -1445,6 +1516,25 @@ module bipred_search_tb;
       if (b.checked && b.expected.win_phase == 2 && b.expected.win_group == 0) first_hits++;
     end
     st.check("first_group_winner", first_hits == LANES, $sformatf("pass winner in the first group in %0d blocks", first_hits));
+
+    // Pass 1 winner in each lane, held in pass 2 at physical columns 75 to 77
+    // (slot base 4), with the pass 2 winner in the first group. A one-pass
+    // search of the same block gives the lane of the pass 1 winner.
+    begin
+      bit [LANES - 1:0] lanes_hit = '0;
+      config_t one_pass = make_config(8, 4, 4, 1, 1);
+      set_config(make_config(8, 4, 4, 2, 1));
+      for (int i = 0; i < 2 * LANES; i++) begin
+        result_t probe;
+        b = st.offset_block(vec(3 + i % LANES, 1 + i / LANES), vec(-8, -4), vec(0, 0), vec(0, 0), 0, 4, 9);
+        run_block(b, WINDOW_FULL);
+        probe = b.model.search(decode_request(b.request), one_pass, LANES);
+        if (b.checked && b.matched && b.expected.win_phase == 2 && b.expected.win_group == 0 && probe.win_phase == 1 &&
+            probe.best.t.x == b.expected.best.t.x && probe.best.t.y == b.expected.best.t.y)
+          lanes_hit[(probe.win_column + 8) % LANES] = 1'b1;
+      end
+      st.check("held_column_each_lane", &lanes_hit, $sformatf("pass 1 winner lanes %b carried into pass 2", lanes_hit));
+    end
     set_config(default_config());
     st.check("columns_past_range", column_hits >= 2,
              $sformatf("pass winner at columns +8..+%0d in %0d blocks", last_column, column_hits));
@@ -1688,6 +1778,23 @@ module bipred_search_tb;
     st.check("ring_write_during_search", next.request_done_cycle >= 0 && next.request_done_cycle < b.result_cycle,
              "next header was not taken during the search");
     check_readback("ring_write_during_search");
+
+    // Lambda lowered while a block is searched. The block must keep its own
+    // lambda, or its best pair, scored again in each later pass, wins again at
+    // a lower cost.
+    write_config(make_config(8, 4, 60, 4, 1));
+    wait_settled();
+    b = st.row_block(1);
+    st.queue_block(b);
+    wait_request(b);
+    ring_write(REG_LAMBDA, 16'd1);
+    next = st.row_block(1);
+    st.queue_block(next);
+    wait_idle();
+    st.check("lambda_kept_in_search", b.checked && b.matched && b.cfg.lambda == 60 && next.cfg.lambda == 1,
+             $sformatf("block %0d with lambda %0d, next block with lambda %0d", b.index, b.cfg.lambda, next.cfg.lambda));
+    st.check("lambda_kept_in_search", next.request_done_cycle >= 0 && next.request_done_cycle + 1000 < b.result_cycle,
+             "next header was not taken before the last pass");
 
     // Status after a tag error, sticky until a core reset
     begin
