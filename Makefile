@@ -1,0 +1,125 @@
+# bipred_search build targets
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Eight threads everywhere, fixed so that runs repeat
+NUM_CORES := 8
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+
+BUILD := build/flow
+PLATFORM_COPY := $(BUILD)/platform
+ORFS_WORK := $(abspath $(BUILD)/orfs)
+STAGES := $(BUILD)/stages
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+
+ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
+ORFS_NETLIST := $(ORFS_WORK)/results/asap7/bipred_search/base/1_2_yosys.v
+NETLIST := build/synth/1_synth.v
+
+RTL := $(wildcard rtl/*.sv)
+SDC := constraints/bipred_search.sdc constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
+LOADER := flow/load.tcl $(PLATFORM_COPY)/config.mk constraints/bipred_search.sdc constraints/flow.sdc
+
+# CI sets REPORT_ONLY=1: the reports then print every figure and gate verdict but exit 0
+# when a gate is missed. A report that cannot run still fails.
+REPORT_ONLY ?= 0
+
+.PHONY: all platform synth floorplan tap pdn scan gplace dplace place \
+	report-synth report-gplace report-dplace check-floorplan check-floorplan-bad \
+	early clean-flow
+
+all: place report-synth report-gplace report-dplace check-floorplan
+
+# Technology setup
+
+platform: $(PLATFORM_COPY)/config.mk
+
+$(PLATFORM_COPY)/config.mk: flow/setup_platform.py
+	python3 flow/setup_platform.py $(PLATFORM_COPY)
+
+# Synthesis
+
+synth: $(NETLIST)
+
+$(ORFS_NETLIST): $(PLATFORM_COPY)/config.mk flow/config.mk $(RTL)
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(NETLIST): $(ORFS_NETLIST)
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Floorplan to placement, one database a stage
+
+define stage
+$(STAGES)/$(1).odb: $(2) flow/$(3).tcl $(4) $(LOADER)
+	@mkdir -p $(STAGES) $(LOGS)
+	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$(2) FLOW_SDC=constraints/flow.sdc FLOW_OUTPUT=$$@ $(5) \
+		$(OPENROAD) -log $(LOGS)/$(1).log flow/$(3).tcl
+endef
+
+$(eval $(call stage,2_1_floorplan,$(NETLIST),floorplan,flow/place_macros.tcl))
+$(eval $(call stage,2_2_tap,$(STAGES)/2_1_floorplan.odb,tap,))
+$(eval $(call stage,2_3_pdn,$(STAGES)/2_2_tap.odb,pdn,))
+$(eval $(call stage,2_4_scan,$(STAGES)/2_3_pdn.odb,scan,flow/scan_swap.tcl,FLOW_SCAN_SWAP=1))
+$(eval $(call stage,3_1_gplace,$(STAGES)/2_4_scan.odb,gplace,))
+$(eval $(call stage,3_2_dplace,$(STAGES)/3_1_gplace.odb,dplace,))
+
+floorplan: $(STAGES)/2_1_floorplan.odb
+tap: $(STAGES)/2_2_tap.odb
+pdn: $(STAGES)/2_3_pdn.odb
+scan: $(STAGES)/2_4_scan.odb
+gplace: $(STAGES)/3_1_gplace.odb
+dplace: $(STAGES)/3_2_dplace.odb
+place: dplace
+
+# Timing at the slow corner, with the stage gates
+
+define report
+report-$(1): $(2) flow/stage_report.tcl $(LOADER) constraints/func.sdc
+	@mkdir -p $(REPORTS) $(LOGS)
+	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$(2) FLOW_SDC=constraints/func.sdc \
+	REPORT_STAGE=$(1) REPORT_DIR=$(REPORTS) REPORT_FRACTION=$(3) REPORT_ONLY=$(REPORT_ONLY) $(4) \
+		$(OPENROAD) -log $(LOGS)/report_$(1).log flow/stage_report.tcl
+endef
+
+$(eval $(call report,synth,$(NETLIST),0.20,FLOW_SCAN_SWAP=1))
+$(eval $(call report,gplace,$(STAGES)/3_1_gplace.odb,0.12))
+$(eval $(call report,dplace,$(STAGES)/3_2_dplace.odb,0.12))
+
+# Floorplan targets, and the same check on a database that must fail it
+
+check-floorplan: $(STAGES)/2_4_scan.odb $(STAGES)/3_2_dplace.odb
+	CHECK_DB=$(STAGES)/2_4_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(STAGES)/3_2_dplace.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(STAGES)/2_4_scan.odb
+	@mkdir -p $(BUILD)/cases
+	FLOW_INPUT=$(STAGES)/2_4_scan.odb FLOW_OUTPUT=$(BUILD)/cases/misplaced_macro.odb \
+		$(OPENROAD) tests/cases/misplaced_macro.tcl
+	@if CHECK_DB=$(BUILD)/cases/misplaced_macro.odb $(OPENROAD) scripts/check_floorplan.tcl \
+		> $(LOGS)/check_floorplan_bad.log 2>&1; then \
+		echo "check_floorplan passed a database with a misplaced macro"; exit 1; \
+	elif grep -q "^FAIL macro/T0.macro: orientation R0" $(LOGS)/check_floorplan_bad.log && \
+		grep -q "^FAIL macro/T1.macro: .*off the M4 tracks" $(LOGS)/check_floorplan_bad.log; then \
+		grep "^FAIL" $(LOGS)/check_floorplan_bad.log; echo "check_floorplan failed it, as expected"; \
+	else \
+		echo "check_floorplan failed, but not on the misplaced macros"; exit 1; \
+	fi
+
+# Constraints and taps of the placed design, judged by sign-off
+early: $(STAGES)/3_2_dplace.odb
+	signoff run signoff/bipred_search.toml -j $(NUM_CORES) --early $(STAGES)/3_2_dplace.odb
+
+clean-flow:
+	rm -rf $(BUILD)/orfs $(STAGES) $(REPORTS) $(LOGS)
+
+# simulation
+
+.PHONY: bench
+
+bench:
+	signoff run signoff/bipred_search.toml --only lock,design,bench --out build/signoff_bench

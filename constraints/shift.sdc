@@ -1,0 +1,3 @@
+# bipred_search, scan shift mode
+set sdc_mode shift
+source constraints/bipred_search.sdc

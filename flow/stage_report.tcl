@@ -1,0 +1,80 @@
+# Timing and cell counts at the slow corner, and the stage's setup gate
+
+source flow/load.tcl
+
+set stage $::env(REPORT_STAGE)
+set reports $::env(REPORT_DIR)
+set block [ord::get_db_block]
+file mkdir $reports
+
+if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
+    estimate_parasitics -placement
+}
+
+# Cells
+set total 0
+set flops 0
+set area 0.0
+set by_flavour [dict create L 0 R 0 SL 0]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP}} continue
+    incr total
+    set area [expr {$area + [$master getArea] / double($dbu * $dbu)}]
+    if {[regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]} { incr flops }
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} { dict incr by_flavour $flavour }
+}
+set slvt_share [expr {100.0 * [dict get $by_flavour SL] / max($total, 1)}]
+
+# Timing
+set period 943.0
+set fraction $::env(REPORT_FRACTION)
+set required [expr {$fraction * $period}]
+set wns [worst_slack -max]
+set tns [total_negative_slack -max]
+set hold [worst_slack -min]
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/${stage}_hold.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/${stage}_endpoints.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+sta::redirect_file_begin $reports/${stage}_cells.rpt
+report_cell_usage -verbose
+sta::redirect_file_end
+
+set summary [open $reports/${stage}_summary.txt w]
+foreach {label value} [list \
+    stage $stage \
+    cells $total \
+    flops $flops \
+    cell_area_um2 [format %.1f $area] \
+    lvt [dict get $by_flavour L] \
+    rvt [dict get $by_flavour R] \
+    slvt [dict get $by_flavour SL] \
+    slvt_pct [format %.1f $slvt_share] \
+    wns_ps [format %.1f $wns] \
+    tns_ps [format %.1f $tns] \
+    hold_ps [format %.1f $hold] \
+    required_ps [format %.1f $required]] {
+    puts $summary "$label $value"
+    puts "$label $value"
+}
+close $summary
+
+# Gate: setup slack of the stage's share of the period, and SLVT at most a quarter of the cells
+set failures {}
+if {![string is double -strict $wns] || $wns > $period} {
+    lappend failures "no setup path was timed"
+} elseif {$wns < $required} {
+    lappend failures [format "setup slack %.1f ps is short of %.1f ps" $wns $required]
+}
+if {$slvt_share > 25.0} {
+    lappend failures [format "SLVT is %.1f%% of the cells, over 25%%" $slvt_share]
+}
+foreach failure $failures { puts "gate $stage: $failure" }
+if {[llength $failures] == 0} {
+    puts "gate $stage: pass"
+} elseif {$::env(REPORT_ONLY) ne "1"} {
+    exit 1
+}

@@ -1,0 +1,12 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
+run1,synth,38.6,0.0,-3.1,,,12208.4,60d99fd,"LANES=4, 105840 cells, 9710 flops, SLVT 22.1%; gate +188.6 failed"
+run1,gplace,-73.2,-551.3,19.4,0.69%,,12926.0,60d99fd,"no setup repair; gate +113.2 failed; congestion 1.29"
+run1,dplace,-70.9,-539.7,20.7,,,12926.0,60d99fd,"worst u_refine.cost to best_next_disparity, 29 cells"
+synth_abc_area,synth,56.3,0.0,-3.1,,,12916.3,60d99fd,"ABC_AREA=1: 132700 cells, SLVT 27.6%; rejected"
+synth_adder_map,synth,-35.7,-219.1,-3.1,,,12194.6,60d99fd,"stock adder map: 106373 cells, SLVT 22.8%; rejected"
+run2,synth,41.0,0.0,-3.1,,,9949.2,60d99fd+wt,"working-tree RTL, LANES=3, 85727 cells, 8317 flops, SLVT 21.9%; gate failed"
+run2,gplace,61.8,0.0,18.7,0.39%,,10536.5,60d99fd+wt,"repair_timing margin 130, test pins multicycle in flow mode; gate failed"
+run2,dplace,49.3,0.0,19.9,,,10536.5,60d99fd+wt,"94079 cells, SLVT 18.2%, utilization 53.1%; gate failed"
+synth_hierarchical,synth,134.5,,,,,10489.2,60d99fd+wt,"SYNTH_HIERARCHICAL=1, keep size 0, clk paths only, no crossing exceptions; 90875 cells, SLVT 32.5%"
+synth_hierarchical_lvt_rvt,synth,117.8,,,,,10480.2,60d99fd+wt,"SYNTH_HIERARCHICAL=1, keep size 0, LVT RVT only, clk paths only, no crossing exceptions; 90850 cells, 8586 flops, SLVT 0%"
+run3,dplace,49.3,0.0,19.9,0.39%,,10536.5,60d99fd+wt,"repeat of run2 from synthesis with the final files; identical figures"
