@@ -19,9 +19,23 @@ ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk)
 ORFS_NETLIST := $(ORFS_WORK)/results/asap7/bipred_search/base/1_2_yosys.v
 NETLIST := build/synth/1_synth.v
 
-RTL := $(wildcard rtl/*.sv)
+# Content stamps: each source file has a stamp under build/ whose date moves only when the
+# file's content changes, so a stage is redone for new content and never for a new date.
+STAMPS := $(BUILD)/stamps
+stamped = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+RTL := $(call stamped,$(wildcard rtl/*.sv))
 SDC := constraints/bipred_search.sdc constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
-LOADER := flow/load.tcl $(PLATFORM_COPY)/config.mk constraints/bipred_search.sdc constraints/flow.sdc
+LOADER := $(call stamped,flow/load.tcl flow/scan_swap.tcl constraints/bipred_search.sdc constraints/flow.sdc) \
+	$(PLATFORM_COPY)/config.mk
 
 # CI sets REPORT_ONLY=1: the reports then print every figure and gate verdict but exit 0
 # when a gate is missed. A report that cannot run still fails.
@@ -37,14 +51,14 @@ all: place report-synth report-gplace report-dplace check-floorplan
 
 platform: $(PLATFORM_COPY)/config.mk
 
-$(PLATFORM_COPY)/config.mk: flow/setup_platform.py
+$(PLATFORM_COPY)/config.mk: $(call stamped,flow/setup_platform.py)
 	python3 flow/setup_platform.py $(PLATFORM_COPY)
 
 # Synthesis
 
 synth: $(NETLIST)
 
-$(ORFS_NETLIST): $(PLATFORM_COPY)/config.mk flow/config.mk $(RTL)
+$(ORFS_NETLIST): $(PLATFORM_COPY)/config.mk $(call stamped,flow/config.mk) $(RTL)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
@@ -55,7 +69,7 @@ $(NETLIST): $(ORFS_NETLIST)
 # Floorplan to placement, one database a stage
 
 define stage
-$(STAGES)/$(1).odb: $(2) flow/$(3).tcl $(4) $(LOADER)
+$(STAGES)/$(1).odb: $(2) $(call stamped,flow/$(3).tcl $(4)) $(LOADER)
 	@mkdir -p $(STAGES) $(LOGS)
 	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$(2) FLOW_SDC=constraints/flow.sdc FLOW_OUTPUT=$$@ $(5) \
 		$(OPENROAD) -log $(LOGS)/$(1).log flow/$(3).tcl
@@ -79,7 +93,7 @@ place: dplace
 # Timing at the slow corner, with the stage gates
 
 define report
-report-$(1): $(2) flow/stage_report.tcl $(LOADER) constraints/func.sdc
+report-$(1): $(2) $(call stamped,flow/stage_report.tcl constraints/func.sdc) $(LOADER)
 	@mkdir -p $(REPORTS) $(LOGS)
 	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$(2) FLOW_SDC=constraints/func.sdc \
 	REPORT_STAGE=$(1) REPORT_DIR=$(REPORTS) REPORT_FRACTION=$(3) REPORT_ONLY=$(REPORT_ONLY) $(4) \
@@ -119,7 +133,20 @@ clean-flow:
 
 # simulation
 
-.PHONY: bench
+.PHONY: bench verify ci
 
+# Testbench runs on the RTL, as sign-off runs them
 bench:
-	signoff run signoff/bipred_search.toml --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/bipred_search.toml -j $(NUM_CORES) --only lock,design,bench --out build/signoff_bench
+
+# Testbench, coverage and mutants
+verify:
+	signoff run signoff/bipred_search.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_verify
+
+# Continuous integration: verification, the flow through placement with its reports, the
+# floorplan check and its deliberate failure, and the early sign-off run on the placed design
+ci:
+	$(MAKE) verify
+	$(MAKE) REPORT_ONLY=1 place report-synth report-gplace report-dplace
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) early

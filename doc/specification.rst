@@ -360,7 +360,9 @@ power.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, M8 and M9 straps with
 pins on M9 over the whole block, and a macro grid that joins each SRAM's M4
-supply pins to M5. The static drop is at most 2% per rail, with 3 mW for each
+supply pins to M5. Sparse M7 straps (0.544 um wide at a 21.6 um pitch, about
+5% of M7) join M6 to M8, because the grid generator cannot stack vias from M6
+straight to M8. The static drop is at most 2% per rail, with 3 mW for each
 256x64 and 2 mW for each 128x64 macro.
 
 Size
