@@ -52,7 +52,9 @@ module stream_slice #(
     if (out_open) begin
       out_data <= skid_valid ? skid_data : in_data;
     end
-    if (in_taken & ~out_open) begin
+    // The skid register takes every accepted beat, and is read only while skid_valid is set.
+    // Its enable then does not depend on out_ready, which arrives late from the port.
+    if (in_taken) begin
       skid_data <= in_data;
     end
   end
