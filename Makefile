@@ -26,8 +26,7 @@ stamped = $(patsubst %,$(STAMPS)/%.sha,$(1))
 
 $(STAMPS)/%.sha: % FORCE
 	@mkdir -p $(dir $@)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 .PHONY: FORCE
 FORCE:

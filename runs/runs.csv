@@ -10,3 +10,9 @@ run2,dplace,49.3,0.0,19.9,,,10536.5,60d99fd+wt,"94079 cells, SLVT 18.2%, utiliza
 synth_hierarchical,synth,134.5,,,,,10489.2,60d99fd+wt,"SYNTH_HIERARCHICAL=1, keep size 0, clk paths only, no crossing exceptions; 90875 cells, SLVT 32.5%"
 synth_hierarchical_lvt_rvt,synth,117.8,,,,,10480.2,60d99fd+wt,"SYNTH_HIERARCHICAL=1, keep size 0, LVT RVT only, clk paths only, no crossing exceptions; 90850 cells, 8586 flops, SLVT 0%"
 run3,dplace,49.3,0.0,19.9,0.39%,,10536.5,60d99fd+wt,"repeat of run2 from synthesis with the final files; identical figures"
+run3,synth,41.0,0.0,-3.1,,,9949.2,2629335,"same netlist as run 2 (ABC's speed script ignored a shorter clock target, tried and dropped)"
+run3,gplace,61.8,0.0,18.7,0.39%,,10536.5,2629335,"identical to run 2; gate +113.2 failed"
+run3,dplace,75.7,0.0,20.1,,,10651.5,2629335,"second repair on the legal placement; 94807 cells, SLVT 18.8%; gate +113.2 failed by 37.5 ps = 4.0% of the period"
+run4,synth,86.5,0.0,-3.1,,,9928.2,f5889da,"85524 cells, 8317 flops, SLVT 21.2%; gate +188.6 failed"
+run4,gplace,98.4,0.0,18.3,0.19%,,10531.7,f5889da,"93662 cells, SLVT 16.1%; gate +113.2 failed"
+run4,dplace,101.1,0.0,18.9,,,10550.2,f5889da,"93805 cells, SLVT 16.3%; gate +113.2 failed by 12.1 ps = 1.3% of the period"
