@@ -91,3 +91,8 @@ Open:
   it holds its true value), and the status shadow ignoring its
   acknowledge (never sampled in that window).
 - Flat timing across a hierarchy does not apply: the block is one flat level.
+- The flow's own constraints (mode `flow`, used only for placement and
+  repair) time `scan_enable` and `test_mode` over ten core cycles with a
+  multicycle path, the timing that the `shift` mode gives them at sign-off.
+  Sign-off itself holds them by case analysis in `func` and times them at
+  10 ns in `shift`. No testbench assertion covers this exception.
