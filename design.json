@@ -7,6 +7,8 @@
     "rtl/sram_256x64.sv",
     "rtl/sram_128x64.sv",
     "rtl/stream_slice.sv",
+    "rtl/input_slice.sv",
+    "rtl/output_slice.sv",
     "rtl/load_unit.sv",
     "rtl/candidate_unit.sv",
     "rtl/bank_read.sv",

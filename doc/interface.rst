@@ -17,6 +17,13 @@ rising edge of ``clk`` where both valid and ready are high. A sender must hold
 valid and data stable until the transfer. Ready may depend on nothing that the
 sender drives in the same cycle.
 
+The load port can take a beat in every cycle. The two mode-decision ports carry
+a few beats per block and are registered at the pins instead. ``md_req_ready``
+is high at most every other cycle and only while the block can store the beat,
+so a request beat is accepted at most once in three cycles. ``md_res_valid``
+stays low for at least one cycle after each result transfer. Both ports still
+follow the rule above, so a sender or receiver that obeys it needs no change.
+
 ========================  ====  =====  ==========  ====================================================
 Port                      Dir   Width  Clock       Meaning
 ========================  ====  =====  ==========  ====================================================

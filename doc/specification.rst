@@ -306,16 +306,20 @@ to see that. For ``ring_rst_n`` it covers its synchronizer and the core's view
 of the ring's configuration request.
 
 The block has two modes. In ``func``, ``scan_enable`` and ``test_mode`` are 0.
-In ``shift``, both are 1, the clock gates pass the clock through their test
-enable, and both clocks run at 10 ns. There are eight scan chains
-(``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 hold ``clk`` registers and
+In ``shift``, ``test_mode`` is 1, the clock gates pass the clock through their
+test enable, and both clocks run at 10 ns. ``scan_enable`` is 1 while the
+chains shift and 0 in the capture cycle, so the shift constraints leave it free
+and its paths to every scan flop are timed at 10 ns against both clocks.
+There are eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``). Chains 0 to 6 hold ``clk`` registers and
 chain 7 the ``ring_clk`` registers, so no chain changes clock. No chain ends on
 a synchronizer's first stage. The RTL ties ``scan_out`` low, and the flow
 stitches the chains after detailed placement, so each chain follows its
 registers' places. The ``clk`` registers are cut by x into seven stripes of
-equal count (1,174 or 1,171 registers), and each chain runs up the west half of
-its stripe and down the east half, starting and ending near its south-edge
-pins. The kit's scan flop has only an inverting output, so each hop inverts
+equal count (about 1,170 registers each). Inside a stripe the chain takes the
+registers one clock-gate domain at a time, from south to north, and runs up the
+west half of each domain and down its east half, so that neighbours on a chain
+share a gated clock. On run 6's placement this left 14 hops between domains,
+against 626 when the stripe was taken as a whole. The kit's scan flop has only an inverting output, so each hop inverts
 the shifted bit. ``scan_in[7]`` and ``scan_out[7]`` belong to chain 7 and are
 timed against ``ring_clk``.
 
@@ -379,11 +383,15 @@ The clock tree is built after scan stitching. Each SRAM has its own clock
 gate in its wrapper, and each lane has one, so the ``clk`` tree has three
 parts: a top tree to the fifteen gates, one tree behind each lane gate (about
 1,300 registers each), and a tree for the ungated registers (about 4,300),
-with delay buffers that balance the three. The SRAM gates drive their macro's
-clock pin directly, so they are sized up to ``ICGx3`` and their nets are
-buffered by the clock-net repair after the tree. Buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT,
-with ``BUFx12`` at the root, and the tree's wires are estimated on M5 (about
-19 ohm/um, against the platform's 51 ohm/um average), where its trunks run.
+with delay buffers that balance the three. Each SRAM gate drives its macro's
+clock pin directly (25 fF), so it is sized up to ``ICGx3`` and moved next to
+the macro, level with the pin, before the tree is built. In run 6 placement had
+left the gates by their enable logic, and the wire from gate to pin alone took
+154 ps, with 350 ps of slew, so the SRAMs were clocked late and the tree
+delayed every register to match. Buffers are ``BUFx4``, ``BUFx8`` and
+``BUFx12`` in LVT, with ``BUFx12`` at the root. The tree's wires are estimated
+with the fitted per-layer values (about 46 ohm/um for clock wires), like every
+other net.
 ``ring_clk`` has its own small tree of about 100 sinks. After the tree, the
 SDC is read again, so that the port budgets count from the built tree's mean
 arrival, and setup and hold are repaired with both the slow and the fast

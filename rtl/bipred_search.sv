@@ -166,7 +166,7 @@ module bipred_search #(
     .out_data({beat_tag, beat_data})
   );
 
-  stream_slice #(.WIDTH(96)) u_request_slice (
+  input_slice #(.WIDTH(96)) u_request_slice (
     .clk(clk),
     .reset(core_reset),
     .hold_next(core_hold_next),
@@ -178,10 +178,9 @@ module bipred_search #(
     .out_data(request_data)
   );
 
-  stream_slice #(.WIDTH(64)) u_result_slice (
+  output_slice #(.WIDTH(64)) u_result_slice (
     .clk(clk),
     .reset(core_reset),
-    .hold_next(core_hold_next),
     .in_valid(result_valid),
     .in_ready(result_ready),
     .in_data(result_data),
