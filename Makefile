@@ -9,6 +9,16 @@ NUM_CORES := 8
 ROUTE_CORES := 12
 OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
 
+# Block
+# The stage scripts take the design, its macros, period and outline from here, so that another
+# block reuses them with settings of its own (doc/flow.rst, section on reuse).
+export FLOW_DESIGN := bipred_search
+export FLOW_MACROS := fakeram_256x64 fakeram7_128x64
+export FLOW_CLOCK_PERIOD := 943.0
+export FLOW_SCAN_ENABLE := scan_enable
+export FLOW_DIE_AREA := 0 0 215.784 162.000
+export FLOW_CORE_AREA := 2.16 2.16 213.624 159.840
+
 BUILD := build/flow
 PLATFORM_COPY := $(BUILD)/platform
 ORFS_WORK := $(abspath $(BUILD)/orfs)
@@ -18,8 +28,8 @@ LOGS := $(BUILD)/logs
 FINAL := build/final
 
 ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
-ORFS_NETLIST := $(ORFS_WORK)/results/asap7/bipred_search/base/1_2_yosys.v
+	PLATFORM_COPY=$(abspath $(PLATFORM_COPY)) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
+ORFS_NETLIST := $(ORFS_WORK)/results/asap7/$(FLOW_DESIGN)/base/1_2_yosys.v
 NETLIST := build/synth/1_synth.v
 
 # Content stamps: each source file has a stamp under build/ whose date moves only when the
@@ -36,7 +46,8 @@ FORCE:
 
 RTL := $(call stamped,$(wildcard rtl/*.sv))
 SDC := constraints/bipred_search.sdc constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
-LOADER := $(call stamped,flow/load.tcl flow/scan_swap.tcl constraints/bipred_search.sdc constraints/flow.sdc) \
+LOADER := $(call stamped,flow/load.tcl flow/layer_rc.tcl flow/scan_swap.tcl constraints/bipred_search.sdc \
+	constraints/flow.sdc) \
 	$(PLATFORM_COPY)/config.mk
 
 # CI sets REPORT_ONLY=1: the reports then print every figure and gate verdict but exit 0
@@ -61,13 +72,22 @@ $(PLATFORM_COPY)/config.mk: $(call stamped,flow/setup_platform.py)
 
 synth: $(NETLIST)
 
-$(ORFS_NETLIST): $(PLATFORM_COPY)/config.mk $(call stamped,flow/config.mk) $(RTL)
+$(ORFS_NETLIST): $(PLATFORM_COPY)/config.mk $(call stamped,flow/config.mk flow/technology.mk flow/synth.tcl flow/abc_delay.script) $(RTL)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(NETLIST): $(ORFS_NETLIST)
-	@mkdir -p $(dir $@)
-	cp $< $@
+# The units that ABC mapped apart are flattened again, and the netlist is sized without wires.
+FLAT_NETLIST := $(BUILD)/synth/1_3_flat.v
+
+$(FLAT_NETLIST): $(ORFS_NETLIST) $(call stamped,flow/synth_flatten.tcl)
+	@mkdir -p $(dir $@) $(LOGS)
+	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$< FLOW_OUTPUT=$@ \
+		yosys -q -l $(LOGS)/1_3_flatten.log -c flow/synth_flatten.tcl
+
+$(NETLIST): $(FLAT_NETLIST) $(call stamped,flow/synth_size.tcl) $(LOADER)
+	@mkdir -p $(dir $@) $(LOGS)
+	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$< FLOW_SDC=constraints/flow.sdc FLOW_OUTPUT=$@ \
+		$(OPENROAD) -log $(LOGS)/1_4_size.log flow/synth_size.tcl
 
 # Floorplan to placement, one database a stage
 
@@ -87,7 +107,7 @@ $(eval $(call stage,3_2_dplace,$(STAGES)/3_1_gplace.odb,dplace,))
 $(eval $(call stage,3_3_stitch,$(STAGES)/3_2_dplace.odb,scan_stitch,))
 
 # Clock tree to the final database, with both corners loaded
-ROUTE_LOADER := flow/load_route.tcl $(wildcard flow/layer_rc.tcl)
+ROUTE_LOADER := flow/load_route.tcl flow/layer_rc.tcl
 ROUTE_ENV = FLOW_REPORTS=$(REPORTS)/$(1)
 $(eval $(call stage,4_1_cts,$(STAGES)/3_3_stitch.odb,cts,$(ROUTE_LOADER)))
 $(eval $(call stage,5_1_grt,$(STAGES)/4_1_cts.odb,grt,$(ROUTE_LOADER),FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(REPORTS)/grt))
@@ -183,7 +203,7 @@ ci:
 	$(MAKE) verify
 	$(MAKE) REPORT_ONLY=1 stitch report-synth report-gplace report-dplace
 	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) check-four-state check-four-state-bad
+	$(MAKE) check-four-state check-four-state-bad check-bench-bad
 	$(MAKE) check-utilization check-utilization-bad check-slvt check-slvt-bad
 	$(MAKE) SCAN_DB=$(STAGES)/3_3_stitch.odb check-scan check-scan-bad
 	$(MAKE) early
@@ -200,7 +220,7 @@ signoff:
 	$(MAKE) -k own-checks
 
 signoff-run: $(FINAL)/6_final.gds
-	signoff run signoff/bipred_search.toml -j $(NUM_CORES)
+	signoff run signoff/bipred_search.toml -j $(NUM_CORES) --record
 
 gates: report-synth report-gplace report-dplace report-cts report-grt report-route report-final
 
@@ -209,6 +229,7 @@ own-checks:
 	$(MAKE) check-four-state check-utilization
 	$(MAKE) CHECK_SLVT_DB=$(FINAL)/6_final.odb check-slvt
 	$(MAKE) check-rc
+	$(MAKE) check-timing-model check-timing-model-bad check-abstract check-abstract-bad
 
 $(FINAL)/6_final.odb: $(STAGES)/6_1_finish.odb
 

@@ -2,37 +2,29 @@
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+include $(FLOW_DIR)/technology.mk
 
 export DESIGN_NAME = bipred_search
 export DESIGN_NICKNAME = bipred_search
-export PLATFORM = asap7
-export PLATFORM_DIR = $(PROJECT_DIR)/build/flow/platform
 
 # Sources
 # The SRAM models in rtl/ are for simulation. Synthesis takes the macros from their Liberty views.
 export VERILOG_FILES = $(sort $(shell grep -LE '^\s*module\s+fake(ram|regfile)' $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
-# The RTL carries concurrent assertions, which only the slang frontend reads (and skips).
-export SYNTH_HDL_FRONTEND = slang
-export YOSYS_FLAGS = -v 3 -m slang
+# Units mapped by ABC each on its own (flow/synth.tcl), as module and instance pairs
+# In one flat run the lane adder trees ended at the refinement control's worst path, with 134 ps
+# of slack at the synthesis gate in one netlist and 220 ps in another after a change elsewhere.
+# Kept apart, each unit is mapped against its own critical path (lanes 254 ps).
+export SYNTH_UNITS = satd_lane u_lane[0] satd_lane u_lane[1] satd_lane u_lane[2] bank_read u_bank_read \
+	candidate_unit u_candidates load_unit u_load refine_ctrl u_refine
 
 # Macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# Library
-# LVT comes first, so flops, ties and clock buffers are LVT.
-export ASAP7_USE_VT = LVT RVT SLVT
-export CORNER = WC
-
-# Synthesis
-# Without the stock full and half adder map, and without the generic ABC pass of 'synth',
-# this RTL synthesized 74 ps faster at SS. ABC_AREA = 1 gave 25% more cells and over a
-# quarter of them SLVT.
-export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
-export ABC_AREA = 0
+# Clock
+# Combinational delay target for ABC (flow/synth.tcl): the period less the synthesis gate of
+# 189 ps, the uncertainty of 30 ps and about 110 ps of clock to output and setup of the scan flops
 export ABC_CLOCK_PERIOD_IN_PS = 943
-export SYNTH_HIERARCHICAL = 0
-export SKIP_REPORT_METRICS = 1
+export ABC_DELAY_TARGET = 610
