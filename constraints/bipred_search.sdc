@@ -18,9 +18,8 @@ set_clock_uncertainty -hold 8.0 [get_clocks ring_clk]
 
 # Test enables
 if {$sdc_mode eq "shift"} {
-    # Scan shift holds both test pins high, which also opens every clock gate.
-    set_case_analysis 1 [get_ports scan_enable]
-    # Test mode is high throughout scan shift.
+    # Test mode is high throughout scan test, which opens every clock gate. Scan enable is
+    # left free, so that its change from shift to capture is timed at the 10 ns test clock.
     set_case_analysis 1 [get_ports test_mode]
 } elseif {$sdc_mode eq "func"} {
     # Functional mode keeps the scan flops on their data inputs.

@@ -2,18 +2,35 @@
 
 source flow/load_route.tcl
 
-# Clock wires are estimated on M5, where the tree's trunks run, in place of the platform's
-# 51 ohm/um average, which would inflate the insertion delay by half.
-set_wire_rc -clock -layer M5
 
-# Each SRAM gate drives its macro's clock pin alone, which the tree builder leaves unbuffered,
-# so the gate itself is sized up for the wire to the pin.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match {[TDS]*.u_gate.u_icg} [$inst getName]] && ![string match u_lane* [$inst getName]]} {
-        $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+# SRAM clock gates at their macros' clock pins
+# Placement left each gate by its enable logic, up to 60 um from the macro, and in run 6 that
+# wire alone took 154 ps and 350 ps of slew at the pin, so the SRAMs were clocked late and the
+# tree delayed every register to match. Each gate now sits just outside its macro, level with
+# the clock pin, and is sized up for the pin's 25 fF.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {[TDS]*.u_gate.u_icg} $name]} continue
+    $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+    set macro [$block findInst [string map {.u_gate.u_icg .macro} $name]]
+    set pin [[$macro findITerm clk] getBBox]
+    set outline [$macro getBBox]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+        set x [expr {[$outline xMin] - $width - round(1.0 * $dbu)}]
+    } else {
+        set x [expr {[$outline xMax] + round(1.0 * $dbu)}]
     }
+    $inst setLocation $x $pin_y
+    $inst setPlacementStatus PLACED
 }
+detailed_placement
 
+# Stock sink clustering. On run 6's placement, 20-sink clusters of at most 40 um with level
+# balancing gave the same skew and 2,865 hold buffers against 2,485 with the stock settings.
 clock_tree_synthesis \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
@@ -32,6 +49,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency -include_internal_latency
+
+# Slew and capacitance with margin at both corners, ahead of the timing repair
+repair_design -slew_margin 20 -cap_margin 10
 
 # Setup aims past the tree gate of 57 ps, and hold keeps 10 ps at every corner for routing.
 # A 20 ps margin took about 6,500 hold buffers in run 5, mostly on scan hops.

@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -sequence "sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 5
 
@@ -44,7 +44,11 @@ if {[llength $changed]} {
             lappend held $inst
         }
     }
+    # A resized cell legalized against a flop took the access points of its D pin in run 6
+    # (DRT-1231 in the ECO's routing), so new and resized cells keep one site clear each side.
+    foreach inst $changed { dpl::set_padding_inst $inst 1 1 }
     detailed_placement
+    foreach inst $changed { dpl::set_padding_inst $inst 0 0 }
     foreach inst $held { $inst setPlacementStatus PLACED }
 
     # Wires of every net on a changed cell are routed again.
@@ -62,8 +66,27 @@ if {[llength $changed]} {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
+# A pin that still has no access point stops the router with DRT-1231. The nets on that
+# pin's cell lose their wires and the route runs again, at most three times.
 if {[llength $changed]} {
-    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} break
+        if {$attempt == 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> stuck]} {
+            error "ECO routing failed: $message"
+        }
+        set stuck [string map {\\ {}} $stuck]
+        set inst [$block findInst $stuck]
+        if {$inst eq "NULL"} { error "ECO routing failed on unknown instance $stuck: $message" }
+        puts "eco: no access point on $stuck, its nets are routed again (attempt $attempt)"
+        global_route -start_incremental
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+    }
 }
 if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"

@@ -34,23 +34,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# Core: 4:3 at 52% utilization, height in whole groups of eight rows
-set utilization 0.52
-set row_group 2.16
-set site_width 0.054
-set margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area * 3.0 / 4.0) / $row_group) * $row_group}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# Outline fixed at RTL freeze (FLOW_DIE_AREA, FLOW_CORE_AREA): a 4:3 core sized for 52%
+# utilization of the frozen netlist, 73 groups of eight rows high, with a 2.16 um margin
+lassign $::env(FLOW_DIE_AREA) die_left die_bottom die_right die_top
+lassign $::env(FLOW_CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
     $cell_area $macro_area $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+initialize_floorplan -site asap7sc7p5t -die_area $::env(FLOW_DIE_AREA) -core_area $::env(FLOW_CORE_AREA)
 source $::env(FLOW_PLATFORM)/openRoad/make_tracks.tcl
 
 # Routing layers: signals up to M7, M8 and M9 carry power only
@@ -62,7 +56,7 @@ source flow/place_macros.tcl
 # Pins: load stream west, mode decision east, ring, clocks, resets and test south
 set spine_bottom [expr {$core_bottom + $bank_height + 2.0}]
 set spine_top [expr {$core_top - $bank_height - 2.0}]
-set middle [expr {$die_height / 2.0}]
+set middle [expr {($die_bottom + $die_top) / 2.0}]
 set_io_pin_constraint -region [format "left:%.3f-%.3f" $spine_bottom $spine_top] \
     -pin_names [get_ports {load_*}]
 set_io_pin_constraint -region [format "right:%.3f-%.3f" [expr {$middle - 25.0}] [expr {$middle + 25.0}]] \

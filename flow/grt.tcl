@@ -19,7 +19,7 @@ route_or_stop -congestion_iterations 50 -congestion_report_file $reports/congest
 
 # Repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt

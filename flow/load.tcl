@@ -12,7 +12,7 @@ foreach flavour {LVT RVT SLVT} {
         read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
     }
 }
-foreach macro {fakeram_256x64 fakeram7_128x64} {
+foreach macro $::env(FLOW_MACROS) {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
@@ -24,11 +24,11 @@ if {[file extension $design_from] eq ".odb"} {
     foreach flavour {L R SL} {
         read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
     }
-    foreach macro {fakeram_256x64 fakeram7_128x64} {
+    foreach macro $::env(FLOW_MACROS) {
         read_lef $platform/lef/$macro.lef
     }
     read_verilog $design_from
-    link_design bipred_search
+    link_design $::env(FLOW_DESIGN)
 }
 
 set dont_use_file [open $platform/dont_use.txt]
@@ -54,8 +54,9 @@ if {[llength $::sdc_misses]} {
     error "the SDC names [llength $::sdc_misses] object(s) that do not exist: [join $::sdc_misses {; }]"
 }
 
-# Parasitics for placement
+# Parasitics for placement, with our own fit to extraction over the platform's values
 source $platform/setRC.tcl
+source flow/layer_rc.tcl
 
 # Every supply pin on a net of its kind
 proc check_supply_pins {} {

@@ -16,7 +16,7 @@ foreach {corner tag} {slow SS fast FF} {
             read_liberty -corner $corner [lindex $files 0]
         }
     }
-    foreach macro {fakeram_256x64 fakeram7_128x64} {
+    foreach macro $::env(FLOW_MACROS) {
         read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
     }
 }
@@ -55,9 +55,7 @@ if {[info exists ::clock_tree_built]} {
 
 # Parasitics
 source $platform/setRC.tcl
-if {[file exists flow/layer_rc.tcl]} {
-    source flow/layer_rc.tcl
-}
+source flow/layer_rc.tcl
 
 proc check_supply_pins {} {
     set loose 0

@@ -1,8 +1,10 @@
 # Scan stitching by location: eight chains from scan_in[i] to scan_out[i]
 #
-# Chains 0 to 6 take the clk registers, cut by x into seven stripes of equal count; in each
-# stripe the chain runs up the left half and down the right half, so that it starts and ends
-# near the south edge where its ports are. Chain 7 takes the ring_clk registers the same way.
+# Chains 0 to 6 take the clk registers, cut by x into seven stripes of equal count. Inside a
+# stripe the registers are taken one clock-gate domain at a time, from south to north, and
+# each domain runs up its left half and down its right half. Consecutive registers then share
+# a gated clock, and mostly a leaf buffer, so that few hops need hold buffers after the tree.
+# Chain 7 takes the ring_clk registers the same way.
 # SDFH has only QN, so each hop inverts. No chain ends on a synchronizer's first stage.
 # The tie cells that held SI low until now are removed.
 
@@ -41,7 +43,8 @@ foreach inst [$block getInsts] {
         error "register [$inst getName] is clocked from '$port', neither clk nor ring_clk"
     }
     lassign [centre $inst] x y
-    dict lappend by_clock $port [list $inst $x $y]
+    set clock_net [[$inst findITerm CLK] getNet]
+    dict lappend by_clock $port [list $inst $x $y [$clock_net getName]]
 }
 puts "scan stitch: [llength [dict get $by_clock clk]] clk registers, [llength [dict get $by_clock ring_clk]] ring_clk registers"
 
@@ -54,6 +57,25 @@ proc snake {entries} {
     return [lmap entry [concat $left $right] {lindex $entry 0}]
 }
 
+# One chain by clock-gate domain: domains by the y of their centre, each as a snake
+proc by_domain {entries} {
+    set domains [dict create]
+    foreach entry $entries {
+        dict lappend domains [lindex $entry 3] $entry
+    }
+    set order {}
+    dict for {net members} $domains {
+        set sum 0
+        foreach entry $members { incr sum [lindex $entry 2] }
+        lappend order [list $net [expr {$sum / [llength $members]}]]
+    }
+    set chain {}
+    foreach domain [lsort -integer -index 1 $order] {
+        lappend chain {*}[snake [dict get $domains [lindex $domain 0]]]
+    }
+    return $chain
+}
+
 proc synchronizer_first_stage {inst} {
     return [string match "*_sync.stage1*" [$inst getName]]
 }
@@ -62,9 +84,21 @@ set chains {}
 set clk_regs [lsort -integer -index 1 [dict get $by_clock clk]]
 set per_chain [expr {int(ceil([llength $clk_regs] / 7.0))}]
 for {set c 0} {$c < 7} {incr c} {
-    lappend chains [snake [lrange $clk_regs [expr {$c * $per_chain}] [expr {($c + 1) * $per_chain - 1}]]]
+    lappend chains [by_domain [lrange $clk_regs [expr {$c * $per_chain}] [expr {($c + 1) * $per_chain - 1}]]]
 }
-lappend chains [snake [dict get $by_clock ring_clk]]
+lappend chains [by_domain [dict get $by_clock ring_clk]]
+
+# Hops between clock-gate domains
+set crossings 0
+foreach chain $chains {
+    set previous ""
+    foreach inst $chain {
+        set net [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $net ne $previous} { incr crossings }
+        set previous $net
+    }
+}
+puts "scan stitch: $crossings hops change clock-gate domain"
 
 # A chain must not end on a synchronizer's first stage: move the last one that is not forward.
 set fixed {}

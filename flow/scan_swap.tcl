@@ -10,9 +10,13 @@ foreach line [split [string trim [read $twins_file]] "\n"] {
 }
 close $twins_file
 
-set scan_enable_net [[$block findBTerm scan_enable] getNet]
+set scan_enable_term [$block findBTerm $::env(FLOW_SCAN_ENABLE)]
+if {$scan_enable_term eq "NULL"} {
+    error "no port $::env(FLOW_SCAN_ENABLE) for the scan enable"
+}
+set scan_enable_net [$scan_enable_term getNet]
 if {$scan_enable_net eq "NULL"} {
-    error "port scan_enable drives no net"
+    error "port $::env(FLOW_SCAN_ENABLE) drives no net"
 }
 
 # One tie net for every SI until the chains are stitched

@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 set slvt_share [expr {100.0 * [dict get $by_flavour SL] / max($total, 1)}]
 
 # Timing
-set period 943.0
+set period $::env(FLOW_CLOCK_PERIOD)
 set fraction $::env(REPORT_FRACTION)
 set required [expr {$fraction * $period}]
 set wns [worst_slack -max]

@@ -5,14 +5,16 @@ RC_ROUTED ?= $(STAGES)/5_2_route.odb
 RC_SDC ?= constraints/func.sdc
 RC_LAYER_FILE ?= flow/layer_rc.tcl
 RC_LENGTHS ?= global
+RC_RUN ?=
 RC_OPENROAD := openroad -no_init -exit -threads 4
 RC_PYTHON := OPENBLAS_NUM_THREADS=1 OMP_NUM_THREADS=1 python3
 RC_LOAD = FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$(RC_ROUTED) FLOW_SDC=$(RC_SDC)
 
 .PHONY: rc-fit check-rc check-rc-bad
 
-# The fit goes to build/rc. It takes effect once copied to flow/layer_rc.tcl, which the
-# stages from the clock tree on load after the platform's setRC.tcl.
+# The fit goes to build/rc. It takes effect once copied to flow/layer_rc.tcl, which every
+# stage loads after the platform's setRC.tcl. The committed file is this recipe's output on
+# run 6's routed database (RC_ROUTED at its 5_2_route.odb, RC_RUN="run 6 (commit 0a1bd6f)").
 rc-fit: $(RC_DIR)/layer_rc.tcl
 
 $(RC_DIR)/net_rc.csv: $(RC_ROUTED) flow/rc_fit.tcl flow/load.tcl $(PLATFORM_COPY)/rcx_patterns.rules
@@ -21,7 +23,7 @@ $(RC_DIR)/net_rc.csv: $(RC_ROUTED) flow/rc_fit.tcl flow/load.tcl $(PLATFORM_COPY
 		$(RC_OPENROAD) -log $(RC_DIR)/rc_fit.log flow/rc_fit.tcl
 
 $(RC_DIR)/layer_rc.tcl: $(RC_DIR)/net_rc.csv flow/rc_fit.py
-	$(RC_PYTHON) flow/rc_fit.py --lengths $(RC_LENGTHS) $< $@
+	$(RC_PYTHON) flow/rc_fit.py --lengths $(RC_LENGTHS) $(if $(RC_RUN),--run "$(RC_RUN)") $< $@
 
 check-rc: $(RC_ROUTED)
 	@mkdir -p $(RC_DIR)
