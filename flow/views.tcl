@@ -6,6 +6,8 @@ set tag [string toupper $corner]
 
 source $platform/liberty_suppressions.tcl
 
+set cell_libraries {}
+
 # One corner a session: with several loaded, write_timing_model gives every view the slow
 # delays. Standard cells come first, so the session's units are ps and fF.
 foreach flavour {LVT RVT SLVT} {
@@ -24,6 +26,7 @@ foreach flavour {LVT RVT SLVT} {
             error "expected one $group $flavour $tag Liberty file, found [llength $found]"
         }
         read_liberty [lindex $found 0]
+        lappend cell_libraries [lindex $found 0]
     }
 }
 
