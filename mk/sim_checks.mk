@@ -7,7 +7,7 @@ SIM_OPENROAD := openroad -no_init -exit -threads 2
 SIM_KIT_VERILOG ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 SIM_ENV := SIM_OPENROAD="$(SIM_OPENROAD)" SIM_KIT_VERILOG=$(SIM_KIT_VERILOG)
 
-.PHONY: check-four-state check-four-state-bad check-scan check-scan-bad
+.PHONY: check-four-state check-four-state-bad check-scan check-scan-bad check-bench-bad
 
 check-four-state:
 	tests/sim/four_state_check.sh $(SIM_BUILD)/four_state
@@ -27,8 +27,9 @@ check-four-state-bad:
 check-scan:
 	$(SIM_ENV) tests/sim/scan_check.sh $(SCAN_DB) $(SIM_BUILD)/scan
 
-# Two broken copies: a chain that skips a flop (the trace must stop at the fork), and a clock
-# gate whose SE is tied low (the trace passes, the shift must fail on a chain)
+# Three broken copies: a chain that skips a flop (the trace must stop at the fork), a clock
+# gate whose SE is tied low (the trace passes, the shift must fail on a chain), and a clock
+# gate that opens only with scan_enable (the shift passes, the capture must fail)
 check-scan-bad:
 	@mkdir -p $(SIM_BUILD)/cases $(SIM_LOGS)
 	FLOW_INPUT=$(SCAN_DB) FLOW_OUTPUT=$(SIM_BUILD)/cases/scan_chain_skip.odb \
@@ -54,3 +55,31 @@ check-scan-bad:
 	else \
 		cat $(SIM_LOGS)/scan_gate_closed.log; echo "the scan check failed, but not in the shift"; exit 1; \
 	fi
+	FLOW_INPUT=$(SCAN_DB) FLOW_OUTPUT=$(SIM_BUILD)/cases/scan_capture_gate.odb \
+		$(SIM_OPENROAD) tests/cases/scan_capture_gate.tcl > $(SIM_LOGS)/scan_capture_gate_case.log 2>&1 \
+		|| { cat $(SIM_LOGS)/scan_capture_gate_case.log; exit 1; }
+	@if $(SIM_ENV) tests/sim/scan_check.sh $(SIM_BUILD)/cases/scan_capture_gate.odb $(SIM_BUILD)/scan_capture_gate \
+		> $(SIM_LOGS)/scan_capture_gate.log 2>&1; then \
+		echo "the scan check passed a lane clock gate that closes in the capture cycle"; exit 1; \
+	elif grep -q "^FAIL capture chain [0-7]: [0-9]* capture edges on [0-9]* flops" $(SIM_LOGS)/scan_capture_gate.log && \
+		! grep -q "^FAIL chain " $(SIM_LOGS)/scan_capture_gate.log; then \
+		grep "^FAIL" $(SIM_LOGS)/scan_capture_gate.log; echo "the scan check failed it, as expected"; \
+	else \
+		cat $(SIM_LOGS)/scan_capture_gate.log; echo "the scan check failed, but not in the capture"; exit 1; \
+	fi
+
+# The port checks of the testbench on two broken copies of the RTL: a request ready that
+# follows the sender's pins in the same cycle, and a result slice that drops an offered result
+check-bench-bad:
+	@mkdir -p $(SIM_LOGS)
+	@for case in "bench_request_ready_from_data backpressure ready_at_clock_edge" \
+		"bench_result_dropped backpressure result_held_until_taken"; do \
+		set -- $$case; \
+		if tests/sim/bench_case.sh $(SIM_BUILD)/$$1 tests/cases/$$1.patch $$2 > $(SIM_LOGS)/$$1.log 2>&1; then \
+			echo "the bench passed $$1"; exit 1; \
+		elif grep -q "^CHECK $$3 FAIL" $(SIM_LOGS)/$$1.log; then \
+			grep "^CHECK .* FAIL" $(SIM_LOGS)/$$1.log; echo "the bench failed $$1 on $$3, as expected"; \
+		else \
+			cat $(SIM_LOGS)/$$1.log; echo "the bench failed $$1, but not on $$3"; exit 1; \
+		fi; \
+	done

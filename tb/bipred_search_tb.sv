@@ -19,6 +19,15 @@ package bipred_search_bench_pkg;
   localparam int WINDOW_AUTO = 0;
   localparam int WINDOW_FULL = 1;
 
+  // Filled by the probes of tb/clock_gate_probes.sv, which only the gate test binds
+  int gate_probes = 0;
+  longint gate_pulses[string];
+  int ram_probes = 0;
+  bit ram_clock_armed = 0;
+  longint ram_access_edges = 0;
+  longint ram_idle_edges = 0;
+  string ram_idle_first = "";
+
   function automatic vector_t vec(int x, int y);
     vector_t v;
     v.x = x;
@@ -567,6 +576,14 @@ module bipred_search_tb;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
+  // Values for the next cycle, applied a quarter period after the edge
+  logic load_valid_next = 0;
+  logic [127:0] load_data_next = '0;
+  logic [14:0] load_tag_next = '0;
+  logic md_req_valid_next = 0;
+  logic [95:0] md_req_data_next = '0;
+  logic md_res_ready_next = 0;
+
   bipred_search dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -600,11 +617,23 @@ module bipred_search_tb;
   string test_name = "workload";
   int seed = 1;
   bit verbose = 0;
+  bit idle_junk = 0;
+  longint unsigned junk_state = 64'h9e37_79b9_7f4a_7c15;
+
+  // Junk on idle data pins comes from its own generator, so that the pictures and
+  // gaps that $urandom gives each test stay the same
+  function automatic logic [31:0] junk();
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 7;
+    junk_state ^= junk_state << 17;
+    return junk_state[63:32];
+  endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    idle_junk = test_name != "workload";
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
     clk_low = period_ns - clk_high;
@@ -643,10 +672,13 @@ module bipred_search_tb;
       st.load_current = st.load_queue.pop_front();
       st.load_offering = 1;
     end
-    load_valid <= st.load_offering;
+    load_valid_next = st.load_offering;
     if (st.load_offering) begin
-      load_data <= st.load_current.data;
-      load_tag <= st.load_current.tag;
+      load_data_next = st.load_current.data;
+      load_tag_next = st.load_current.tag;
+    end else if (idle_junk) begin
+      load_data_next = {junk(), junk(), junk(), junk()};
+      load_tag_next = 15'(junk());
     end
   endtask
 
@@ -673,8 +705,9 @@ module bipred_search_tb;
       st.request_current = st.request_queue.pop_front();
       st.request_offering = 1;
     end
-    md_req_valid <= st.request_offering;
-    if (st.request_offering) md_req_data <= st.request_current.data;
+    md_req_valid_next = st.request_offering;
+    if (st.request_offering) md_req_data_next = st.request_current.data;
+    else if (idle_junk) md_req_data_next = {junk(), junk(), junk()};
   endtask
 
   task automatic result_edge();
@@ -711,7 +744,7 @@ module bipred_search_tb;
         end
       end
     end
-    md_res_ready <= core_sync[1] && core_sync[2] && ($urandom_range(99) >= st.result_gap_pct);
+    md_res_ready_next = core_sync[1] && core_sync[2] && ($urandom_range(99) >= st.result_gap_pct);
   endtask
 
   // Reset checks use the synchronizer stages as the bench expects them. The
@@ -742,8 +775,8 @@ module bipred_search_tb;
     st.pending.delete();
     st.load_offering = 0;
     st.request_offering = 0;
-    load_valid <= 0;
-    md_req_valid <= 0;
+    load_valid_next = 0;
+    md_req_valid_next = 0;
     st.shadow_discarding = 1;
     st.tag_error_expected = 0;
     st.generator_valid[STORE_TEMPORAL] = 0;
@@ -751,10 +784,68 @@ module bipred_search_tb;
     st.core_resets++;
   endtask
 
+  // Valid/ready rule on the three streams: an offer that is not taken stays, with the
+  // same data, until the edge that takes it. A core reset aborts every transfer, so
+  // edges near one are left out.
+  bit load_held = 0;
+  bit request_held = 0;
+  bit result_held = 0;
+  bit request_ready_last = 0;
+  bit result_taken_last = 0;
+  longint request_taken_cycle = -10;
+  logic [142:0] load_offer;
+  logic [95:0] request_offer;
+  logic [63:0] result_offer;
+
+  task automatic port_rule_edge();
+    bit quiet = rst_n && core_sync[0] && core_sync[1] && core_sync[2] && core_sync[3];
+
+    if (quiet && result_held)
+      st.check("result_held_until_taken", md_res_valid && md_res_data === result_offer,
+               $sformatf("result %h offered and not taken, now valid %b data %h", result_offer, md_res_valid, md_res_data));
+    if (quiet && request_held)
+      st.check("request_held_until_taken", md_req_valid && md_req_data === request_offer,
+               "request beat withdrawn or changed before it was taken");
+    if (quiet && load_held)
+      st.check("load_held_until_taken", load_valid && {load_tag, load_data} === load_offer,
+               "load beat withdrawn or changed before it was taken");
+
+    // The md_ ports are registered at the pins: md_req_ready is high at most every other
+    // cycle, a request beat goes at most once in three cycles, and md_res_valid is low in
+    // the cycle after each result transfer. The first cycles come before the reset has acted.
+    if (st.cycle > 8)
+      st.check("request_ready_rate", !(md_req_ready && request_ready_last),
+               "md_req_ready high in two cycles in a row");
+    if (md_req_valid && md_req_ready) begin
+      st.check("request_ready_rate", st.cycle - request_taken_cycle >= 3,
+               $sformatf("request beats taken %0d cycles apart", st.cycle - request_taken_cycle));
+      request_taken_cycle = st.cycle;
+    end
+    if (st.cycle > 8)
+      st.check("result_gap", !(md_res_valid && result_taken_last), "md_res_valid high in the cycle after a transfer");
+    request_ready_last = md_req_ready;
+    result_taken_last = md_res_valid && md_res_ready;
+
+    result_held = md_res_valid && !md_res_ready;
+    result_offer = md_res_data;
+    request_held = md_req_valid && !md_req_ready;
+    request_offer = md_req_data;
+    load_held = load_valid && !load_ready;
+    load_offer = {load_tag, load_data};
+  endtask
+
+  // The RAM probes judge only edges well clear of a core reset, whose gates are open,
+  // and of scan_enable and test_mode
+  int gate_quiet_cycles = 0;
+
   always @(posedge clk) begin
     bit entering_reset;
 
     st.cycle++;
+    gate_quiet_cycles = (rst_n && core_sync[0] && core_sync[1] && core_sync[2] && core_sync[3] &&
+                         !scan_enable && !test_mode) ? gate_quiet_cycles + 1 : 0;
+    ram_clock_armed = gate_quiet_cycles > 3;
+    port_rule_edge();
     reset_edge();
     load_edge();
     request_edge();
@@ -785,6 +876,25 @@ module bipred_search_tb;
     if ($realtime > 0)
       st.check("ready_at_clock_edge", $realtime == last_clk_rise && clk,
                $sformatf("ready output changed %0.3f ns after the last clk edge", $realtime - last_clk_rise));
+  end
+
+  always @(md_res_valid or md_res_data) begin
+    if ($realtime > 0)
+      st.check("result_at_clock_edge", $realtime == last_clk_rise && clk,
+               $sformatf("md_res_valid or md_res_data changed %0.3f ns after the last clk edge",
+                         $realtime - last_clk_rise));
+  end
+
+  // Inputs change a quarter period after the edge, so that any path from them to
+  // a ready or result output shows up as a change away from the edge
+  always @(posedge clk) begin
+    #(0.25 * period_ns);
+    load_valid = load_valid_next;
+    load_data = load_data_next;
+    load_tag = load_tag_next;
+    md_req_valid = md_req_valid_next;
+    md_req_data = md_req_data_next;
+    md_res_ready = md_res_ready_next;
   end
 
   // Register ring
@@ -1292,7 +1402,12 @@ module bipred_search_tb;
       end
     end
 
-    // Status handshake: a tag error followed by a core reset in each ring cycle
+    // Status handshake: a tag error followed by a core reset in each ring cycle.
+    // A status_shadow that loads while core_status_acknowledge is still high cannot be
+    // seen. Those extra loads fall after the ring has sampled, and the rise of
+    // status_request loads the shadow again before the next sample. Only a ring reset
+    // shorter than 50 ns, while the ring's synchronized request is still high, lets the
+    // ring sample in between, and it then returns a newer tag_error, which STATUS allows.
     for (int step = 0; step < 8; step++) begin
       beat_t beats[$];
       wait_idle();
@@ -1504,6 +1619,11 @@ module bipred_search_tb;
         if (b.checked && b.expected.win_phase == 2 && b.expected.win_row == sign * 4) row_hits++;
       end
     end
+    // An inverted Q of refine_ctrl's issue_group bit 17 (disparity x, bit 5) cannot be
+    // seen at the ports. The register holds through its own feedback multiplexer, so the
+    // inverted bit flips in every hold cycle. Its only reader takes it at row 15 of the
+    // group, after exactly 15 holds, where the two inversions cancel.
+
     // Winner in the first group of a pass, whose held window is addressed
     // from the best pair of the pass before. Slot bases of 6 and more put
     // these reads at physical columns 64 and up, and the ranges move the
@@ -1906,6 +2026,73 @@ module bipred_search_tb;
     check_status("tag_error_status", 1);
   endtask
 
+  // Counts are read half a cycle after an edge, clear of the pulses themselves
+  task automatic gates_quiet(string name, int cycles);
+    longint earlier[string];
+    mid_cycle(0.5);
+    earlier = gate_pulses;
+    wait_clk(cycles);
+    #(period_ns * 0.5);
+    foreach (gate_pulses[gate])
+      st.check(name, gate_pulses[gate] == earlier[gate],
+               $sformatf("%s pulsed %0d times in %0d idle cycles", gate, gate_pulses[gate] - earlier[gate], cycles));
+  endtask
+
+  // Clock gates, seen through the probes that tb/clock_gate_probes.sv binds into the
+  // kit gate and the SRAM models. Every gate must stay closed while its unit is idle,
+  // and scan_enable or test_mode alone must open every gate.
+  task automatic test_gates();
+    localparam int OPEN_CYCLES = 32;
+    block_c b;
+
+    st.check("gate_probes", gate_probes == 12 + LANES && ram_probes == 12,
+             $sformatf("%0d gate and %0d RAM probes bound, expected %0d and 12 (tb/clock_gate_probes.sv)",
+                       gate_probes, ram_probes, 12 + LANES));
+
+    st.true_t = vec(3, -1);
+    st.true_d = vec(-10, 2);
+    st.make_pictures(st.true_t, st.true_d, 3);
+    write_config(make_config(2, 1, 4, 2, 1));
+    wait_settled();
+
+    // Two blocks, so that both source pairs are written and read
+    st.traffic(2);
+    wait_idle();
+    foreach (st.blocks[i]) st.require_result(st.blocks[i], "gates_blocks");
+
+    wait_clk(20);
+    gates_quiet("gates_closed_when_idle", 64);
+
+    for (int pin = 0; pin < 2; pin++) begin
+      longint earlier[string];
+      string pin_name = (pin == 0) ? "test_mode" : "scan_enable";
+      if (pin == 0) test_mode = 1;
+      else scan_enable = 1;
+      wait_clk(2);
+      #(period_ns * 0.5);
+      earlier = gate_pulses;
+      wait_clk(OPEN_CYCLES);
+      #(period_ns * 0.5);
+      foreach (gate_pulses[gate])
+        st.check("gates_open_in_test", gate_pulses[gate] - earlier[gate] == OPEN_CYCLES,
+                 $sformatf("%s pulsed %0d times in %0d cycles with %s high", gate, gate_pulses[gate] - earlier[gate],
+                           OPEN_CYCLES, pin_name));
+      test_mode = 0;
+      scan_enable = 0;
+      wait_clk(4);
+      gates_quiet("gates_closed_when_idle", 32);
+    end
+
+    // The block still works after the gates were forced open
+    b = st.row_block(1);
+    run_block(b);
+    st.require_result(b, "gates_blocks");
+
+    st.check("ram_clock_gated", ram_idle_edges == 0,
+             $sformatf("%0d macro clock edges with ce_in low, first %s", ram_idle_edges, ram_idle_first));
+    st.check("ram_clock_gated", ram_access_edges > 0, "no macro clock edge with ce_in high was seen");
+  endtask
+
   // Watchdog
 
   initial begin
@@ -1927,6 +2114,7 @@ module bipred_search_tb;
       "starts":       test_starts();
       "ring":         test_ring();
       "tags":         test_tags();
+      "gates":        test_gates();
       default:        st.check("test_name", 0, $sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

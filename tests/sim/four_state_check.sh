@@ -1,18 +1,11 @@
 #!/usr/bin/env bash
 # Four-state reset check of the RTL in Icarus, on a copy with an optional fault patch
 #
-# Icarus 13 cannot elaborate the RTL as written. tests/sim/icarus_rtl.patch rewrites the
-# copy, line for line and with the same meaning, where it uses:
-#   - the implication |-> in a concurrent assertion (refine_ctrl.sv), a parse error;
-#     -gno-assertions then drops all three concurrent assertions, which Icarus cannot run;
-#   - an enum variable assigned a conditional of two of its values (candidate_unit.sv,
-#     two lines), which Icarus wants cast;
-#   - a non-blocking assignment of a whole unpacked array (satd_lane.sv, one line);
-#   - a variable index into a packed two-dimensional array followed by a select
-#     (refine_ctrl.sv: start_pairs, four lines, and the packed arrays lower_lane,
-#     best_margin and lane_margin, declared unpacked in the copy since they are used
-#     only element by element).
-# A patch that no longer applies to the RTL stops the check.
+# Icarus 13 cannot read the RTL as written (a concurrent assertion with |->, enum and
+# packed-array forms), so Yosys reads the copy with its slang front end, the one that
+# synthesis uses, and writes it out as plain Verilog for Icarus. Assertions are dropped.
+# Processes, memories and case statements become flops and multiplexers, so an X on a
+# condition reaches the outputs as X instead of taking one branch.
 set -u -o pipefail
 
 fail() { echo "FAIL four-state: $*"; exit 1; }
@@ -24,7 +17,7 @@ timeout_s=${SIM_TIMEOUT:-600}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 
-for tool in iverilog vvp python3 timeout patch; do
+for tool in yosys iverilog vvp python3 timeout patch; do
     command -v $tool > /dev/null || fail "no $tool on PATH"
 done
 [[ -f $root/design.json ]] || fail "no design.json"
@@ -32,6 +25,8 @@ done
 mapfile -t files < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
     "$root/design.json") || fail "cannot read the file list of design.json"
 [[ ${#files[@]} -gt 0 ]] || fail "design.json lists no RTL file"
+top=$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["top"])' "$root/design.json") \
+    || fail "cannot read the top of design.json"
 models=(rtl/models/fakeram_256x64.sv rtl/models/fakeram7_128x64.sv)
 
 rm -rf "$work"
@@ -41,10 +36,6 @@ for f in "${files[@]}" "${models[@]}"; do
     cp "$root/$f" "$work/$f" || fail "cannot copy $f"
 done
 
-patch -d "$work" -p1 --batch --forward --no-backup-if-mismatch < "$here/icarus_rtl.patch" > "$work/patch.log" 2>&1 \
-    || { cat "$work/patch.log"; fail "tests/sim/icarus_rtl.patch does not apply to the RTL"; }
-echo "four-state: tests/sim/icarus_rtl.patch applied to the copy in $work/rtl"
-
 if [[ -n $case_patch ]]; then
     [[ -f $case_patch ]] || fail "no case $case_patch"
     patch -d "$work" -p1 --batch --forward --no-backup-if-mismatch < "$case_patch" > "$work/case.log" 2>&1 \
@@ -52,10 +43,31 @@ if [[ -n $case_patch ]]; then
     echo "four-state: case $case_patch applied"
 fi
 
+# The macros and the kit clock gate stay instances, simulated by their models
 sources=()
-for f in "${files[@]}" "${models[@]}"; do sources+=("$work/$f"); done
-iverilog -g2012 -gno-assertions -s four_state_tb -o "$work/four_state.vvp" \
-    "$here/four_state_tb.sv" "$here/clock_gate_cell.v" "${sources[@]}" > "$work/compile.log" 2>&1
+for f in "${files[@]}"; do sources+=("$work/$f"); done
+cat > "$work/elaborate.ys" << EOF
+read_verilog -sv -lib $work/${models[0]} $work/${models[1]} $here/clock_gate_cell.v
+read_slang --top $top --ignore-assertions --ignore-timing ${sources[*]}
+hierarchy -top $top
+proc
+memory
+pmuxtree
+bmuxmap
+demuxmap
+opt_clean
+write_verilog -noattr $work/rtl_elaborated.v
+EOF
+timeout "$timeout_s" yosys -q -s "$work/elaborate.ys" > "$work/elaborate.log" 2>&1
+status=$?
+if [[ $status -ne 0 || ! -s $work/rtl_elaborated.v ]]; then
+    tail -20 "$work/elaborate.log"
+    fail "Yosys could not read the RTL (exit $status)"
+fi
+echo "four-state: RTL written out by Yosys as $work/rtl_elaborated.v"
+
+iverilog -g2012 -s four_state_tb -o "$work/four_state.vvp" "$here/four_state_tb.sv" "$here/clock_gate_cell.v" \
+    "$work/rtl_elaborated.v" "$work/${models[0]}" "$work/${models[1]}" > "$work/compile.log" 2>&1
 status=$?
 if [[ $status -ne 0 ]]; then
     cat "$work/compile.log"

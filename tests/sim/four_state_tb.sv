@@ -13,8 +13,8 @@
 // that follow. One more sample, on the last falling clk edge before the release, is judged
 // too: by then both reset synchronizers have put their domains in reset.
 //
-// Icarus takes the else branch of an if whose condition is X, so an X that reaches a
-// control output only through an if condition is not seen.
+// The design is the RTL as Yosys writes it out, with multiplexers in place of if and case,
+// so an X condition gives X wherever the two branches differ.
 `timescale 1ns/1ps
 module four_state_tb;
 

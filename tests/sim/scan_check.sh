@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan chains of an OpenROAD database: traced on its netlist, then shifted in Icarus
+# Scan chains of an OpenROAD database: traced on its netlist, then shifted and captured in Icarus
 set -u -o pipefail
 
 fail() { echo "FAIL scan: $*"; exit 1; }
@@ -10,7 +10,7 @@ work=${2:-}
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
 openroad_cmd=${SIM_OPENROAD:-openroad -no_init -exit -threads 2}
-timeout_s=${SIM_TIMEOUT:-1800}
+timeout_s=${SIM_TIMEOUT:-3600}
 kit=${SIM_KIT_VERILOG:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
 
 for tool in ${openroad_cmd%% *} python3 iverilog vvp timeout; do
@@ -59,8 +59,18 @@ status=$?
 cat "$work/sim.log"
 [[ $status -ne 124 ]] || fail "simulation timed out after $timeout_s s"
 [[ $status -eq 0 ]] || fail "vvp exited $status"
-grep -q '^FAIL' "$work/sim.log" && exit 1
-passed=$(grep -c '^PASS chain [0-7]:' "$work/sim.log")
-[[ $passed -eq 8 ]] || fail "$passed of 8 chains reported a pass"
-echo "PASS scan: 8 chains shift as traced"
+if grep -q '^FAIL' "$work/sim.log"; then
+    # Name the first flop of each failed capture or unload
+    grep -o '^FAIL \(capture\|unload\) chain [0-7]: .*flop [0-9]*' "$work/sim.log" | sed 's/^FAIL \([a-z]*\) chain \([0-7]\):.* \([0-9]*\)$/\1 \2 \3/' |
+        while read -r step chain flop; do
+            name=$(awk -v c="chain $chain" -v k="$flop" '$0 ~ "^"c" " {on = 1; n = 0; next} /^chain / {on = 0} on {if (n++ == k) print $1}' "$work/chain_order.txt")
+            echo "$step chain $chain: flop $flop is $name"
+        done
+    exit 1
+fi
+for step in chain "capture chain" "unload chain"; do
+    passed=$(grep -c "^PASS $step [0-7]:" "$work/sim.log")
+    [[ $passed -eq 8 ]] || fail "$passed of 8 chains reported a pass in '$step'"
+done
+echo "PASS scan: 8 chains shift as traced, capture one cycle and shift it out"
 exit 0

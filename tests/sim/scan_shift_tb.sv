@@ -1,23 +1,55 @@
-// Scan shift on the gate-level netlist: scan_enable = 1 and test_mode = 1, a pseudo-random
-// pattern into all eight chains at once, and each scan_out compared with its own pattern
-// delayed by the chain's length and inverted when the chain's parity says so.
+// Scan shift and capture on the gate-level netlist, all eight chains at once
 //
-// chains.svh, written by scan_trace.py from the netlist's SI connections, gives the
-// lengths and parities. One shift cycle is 10 ns: scan_in changes at its start, scan_out is
-// sampled 1 ns later, clk pulses from 2 ns to 4 ns and ring_clk from 5 ns to 7 ns. The two
-// clocks pulse apart, so a chain that mixes the domains does not shift by its traced length.
+// chains.svh, written by scan_trace.py from the netlist's SI connections, gives the chain
+// lengths and parities. Each scan flop's probe (scan_flop_cells.v) reports its D at a clock
+// edge with SE low, and whether QN took it, by chain and place. One scan cycle is 10 ns: scan_in changes at its start, scan_out is sampled 1 ns later, clk
+// pulses from 2 ns to 4 ns and ring_clk from 5 ns to 7 ns. The two clocks pulse apart, so
+// a chain that mixes the domains does not shift by its traced length. test_mode stays 1
+// throughout, and scan_enable falls for the one capture cycle only.
 `timescale 1ns/1ps
-module scan_shift_tb;
+package scan_capture_pkg;
 
   `include "chains.svh"
 
-  localparam int CYCLES = LONGEST_CHAIN + 64;
+  bit capturing = 0;
+  logic captured [8][LONGEST_CHAIN];
+  int capture_edges [8];
+  int misses [8];
+  int first_miss [8];
+  int stray_edges = 0;
+  string first_stray = "";
+
+  function automatic void capture_edge(int chain, int place, logic se, logic d);
+    if (!capturing || se !== 1'b0 || chain < 0) begin
+      if (stray_edges == 0) first_stray = $sformatf("chain %0d flop %0d, SE %b at %0t", chain, place, se, $time);
+      stray_edges++;
+    end else begin
+      captured[chain][place] = d;
+      capture_edges[chain]++;
+    end
+  endfunction
+
+  function automatic void capture_miss(int chain, int place);
+    if (chain >= 0) begin
+      if (misses[chain] == 0) first_miss[chain] = place;
+      misses[chain]++;
+    end
+  endfunction
+
+endpackage
+
+module scan_shift_tb;
+  import scan_capture_pkg::*;
+
+  localparam int SHIFT_CYCLES = 2 * LONGEST_CHAIN;
+  localparam int RING_CHAIN = 7;
 
   int CHAIN_LENGTH [8];
   bit CHAIN_INVERTS [8];
 
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
+  logic         scan_enable;
   logic [7:0]   scan_in = '0;
   wire  [7:0]   scan_out;
   wire          load_ready;
@@ -46,13 +78,13 @@ module scan_shift_tb;
     .ring_in_data(32'd0),
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
-    .scan_enable(1'b1),
+    .scan_enable(scan_enable),
     .test_mode(1'b1),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
 
-  bit     pattern [8][CYCLES];
+  bit     pattern [8][SHIFT_CYCLES];
   int     compared [8];
   int     wrong [8];
   int     first_wrong [8];
@@ -61,7 +93,22 @@ module scan_shift_tb;
   int     seed_state;
   string  parity [8];
 
+  // One scan cycle with scan_out sampled before the clocks
+  task automatic scan_cycle(input logic [7:0] bits, output logic [7:0] seen);
+    scan_in = bits;
+    #1;
+    seen = scan_out;
+    #1 clk = 1'b1;
+    #2 clk = 1'b0;
+    #1 ring_clk = 1'b1;
+    #2 ring_clk = 1'b0;
+    #3;
+  endtask
+
   initial begin
+    logic [7:0] bits;
+    logic [7:0] seen;
+
     for (int c = 0; c < 8; c++) begin
       CHAIN_LENGTH[c] = CHAIN_LENGTHS[32*c +: 32];
       CHAIN_INVERTS[c] = CHAIN_PARITIES[c];
@@ -71,39 +118,40 @@ module scan_shift_tb;
     seed_state = seed;
     void'($urandom(seed_state));
     for (int c = 0; c < 8; c++) begin
-      for (int t = 0; t < CYCLES; t++) pattern[c][t] = $urandom() & 1;
+      for (int t = 0; t < SHIFT_CYCLES; t++) pattern[c][t] = $urandom() & 1;
+      for (int k = 0; k < LONGEST_CHAIN; k++) captured[c][k] = 1'bx;
+      capture_edges[c] = 0;
+      misses[c] = 0;
+      first_miss[c] = -1;
       compared[c] = 0;
       wrong[c] = 0;
       first_wrong[c] = -1;
     end
-    $display("scan shift: %0d cycles, seed %0d", CYCLES, seed);
+    scan_enable = 1'b1;
+    $display("scan: %0d shift cycles, one capture cycle, %0d unload cycles, seed %0d",
+             SHIFT_CYCLES, LONGEST_CHAIN, seed);
 
-    for (int t = 0; t < CYCLES; t++) begin
-      for (int c = 0; c < 8; c++) scan_in[c] = pattern[c][t];
-      #1;
-      // Before the t-th edge, scan_out shows the bit that went in before edge t - length.
+    // Shift: before the t-th edge, scan_out shows the bit that went in before edge t - length
+    for (int t = 0; t < SHIFT_CYCLES; t++) begin
+      for (int c = 0; c < 8; c++) bits[c] = pattern[c][t];
+      scan_cycle(bits, seen);
       for (int c = 0; c < 8; c++) begin
         if (t >= CHAIN_LENGTH[c]) begin
           compared[c]++;
-          if (scan_out[c] !== (pattern[c][t - CHAIN_LENGTH[c]] ^ CHAIN_INVERTS[c])) begin
+          if (seen[c] !== (pattern[c][t - CHAIN_LENGTH[c]] ^ CHAIN_INVERTS[c])) begin
             wrong[c]++;
             if (first_wrong[c] < 0) begin
               first_wrong[c] = t;
-              first_seen[c] = scan_out[c];
+              first_seen[c] = seen[c];
             end
           end
         end
       end
-      #1 clk = 1'b1;
-      #2 clk = 1'b0;
-      #1 ring_clk = 1'b1;
-      #2 ring_clk = 1'b0;
-      #3;
     end
 
     for (int c = 0; c < 8; c++) begin
-      if (compared[c] < 64) begin
-        $display("FAIL chain %0d: only %0d bits compared, fewer than 64", c, compared[c]);
+      if (compared[c] < CHAIN_LENGTH[c]) begin
+        $display("FAIL chain %0d: only %0d bits compared, fewer than its %0d flops", c, compared[c], CHAIN_LENGTH[c]);
       end else if (wrong[c] != 0) begin
         $display("FAIL chain %0d: length %0d, %s: %0d of %0d bits differ, first at cycle %0d (scan_out %b, expected %b)",
                  c, CHAIN_LENGTH[c], parity[c], wrong[c], compared[c],
@@ -114,7 +162,77 @@ module scan_shift_tb;
                  c, CHAIN_LENGTH[c], parity[c], compared[c], compared[c]);
       end
     end
-    $display("scan shift done");
+
+    // A capture makes no sense on chains that do not shift
+    for (int c = 0; c < 8; c++) begin
+      if (compared[c] < CHAIN_LENGTH[c] || wrong[c] != 0) begin
+        $display("scan: capture not tried, the shift failed");
+        $finish;
+      end
+    end
+
+    // Capture: every flop sees one edge of its own clock with SE low and takes its D
+    scan_enable = 1'b0;
+    capturing = 1;
+    #2 clk = 1'b1;
+    #2 clk = 1'b0;
+    #1 ring_clk = 1'b1;
+    #2 ring_clk = 1'b0;
+    #2;
+    capturing = 0;
+    scan_enable = 1'b1;
+    #1;
+
+    for (int c = 0; c < 8; c++) begin
+      int unknown;
+      unknown = 0;
+      for (int k = 0; k < CHAIN_LENGTH[c]; k++) if ($isunknown(captured[c][k])) unknown++;
+      if (capture_edges[c] != CHAIN_LENGTH[c]) begin
+        $display("FAIL capture chain %0d: %0d capture edges on %0d flops", c, capture_edges[c], CHAIN_LENGTH[c]);
+      end else if (misses[c] != 0) begin
+        $display("FAIL capture chain %0d: %0d of %0d flops did not take their D, first flop %0d",
+                 c, misses[c], CHAIN_LENGTH[c], first_miss[c]);
+      end else begin
+        $display("PASS capture chain %0d: %0d flops took their D, %0d of them an unknown D",
+                 c, CHAIN_LENGTH[c], unknown);
+      end
+    end
+    if (stray_edges != 0) $display("FAIL capture: %0d flop edges with SE not high outside the capture cycle, first %s",
+                                   stray_edges, first_stray);
+
+    // Unload: before the j-th edge, scan_out shows flop length - 1 - j as captured
+    for (int c = 0; c < 8; c++) begin
+      compared[c] = 0;
+      wrong[c] = 0;
+      first_wrong[c] = -1;
+    end
+    for (int j = 0; j < LONGEST_CHAIN; j++) begin
+      for (int c = 0; c < 8; c++) bits[c] = pattern[c][j];
+      scan_cycle(bits, seen);
+      for (int c = 0; c < 8; c++) begin
+        int k;
+        k = CHAIN_LENGTH[c] - 1 - j;
+        if (k >= 0 && !$isunknown(captured[c][k])) begin
+          compared[c]++;
+          if (seen[c] !== (captured[c][k] ^ TO_SCAN_OUT[LONGEST_CHAIN * c + k])) begin
+            wrong[c]++;
+            if (first_wrong[c] < 0) first_wrong[c] = k;
+          end
+        end
+      end
+    end
+
+    for (int c = 0; c < 8; c++) begin
+      if (compared[c] == 0) begin
+        $display("FAIL unload chain %0d: no captured bit was known", c);
+      end else if (wrong[c] != 0) begin
+        $display("FAIL unload chain %0d: %0d of %0d captured bits came out wrong, first from flop %0d",
+                 c, wrong[c], compared[c], first_wrong[c]);
+      end else begin
+        $display("PASS unload chain %0d: %0d captured bits came out as taken", c, compared[c]);
+      end
+    end
+    $display("scan done");
     $finish;
   end
 

@@ -6,8 +6,10 @@ through SI and QN pins, and through any buffers and inverters between them, to s
 Writes:
   chains.txt       one line a chain: length, inverters and buffers on the path, parity
   chain_order.txt  the flops of each chain, from scan_in to scan_out
-  chains.svh       the same figures for the shift testbench
-  netlist_sim.v    the netlist with its cells renamed to the models that the simulation uses
+  chains.svh       the same figures for the shift testbench, and the inversions from each
+                   flop to scan_out for the capture check
+  netlist_sim.v    the netlist with its cells renamed to the models that the simulation uses,
+                   each scan flop with its chain and place as parameters
 Exits non-zero, with a line starting FAIL, when a chain cannot be traced: a cut, a fork, a
 loop, a flop reached twice, a chain that ends on another scan_out, a scan flop on no chain,
 or an SE pin that is not driven from scan_enable.
@@ -63,11 +65,13 @@ def parse_netlist(text, top):
 
     body = re.sub(r"\\(\S+)", hide, body)
 
+    # A bit of a bus with an escaped name is written '\\name [3]', and keeps that form here.
     def net_name(expression):
         expression = expression.strip()
-        match = re.fullmatch(r"@E(\d+)@", expression)
+        match = re.fullmatch(r"@E(\d+)@\s*(\[\d+\])?", expression)
         if match:
-            return "\\" + escaped[int(match.group(1))]
+            bit = f" {match.group(2)}" if match.group(2) else ""
+            return "\\" + escaped[int(match.group(1))] + bit
         if re.fullmatch(r"[A-Za-z_][\w$]*(\s*\[\d+\])?", expression):
             return re.sub(r"\s+", "", expression)
         return None
@@ -241,6 +245,7 @@ def main():
     for c in range(CHAINS):
         net = f"scan_in[{c}]"
         flops = []
+        hops = []
         inverters = 0
         buffers = 0
         while True:
@@ -252,6 +257,7 @@ def main():
                 names = ", ".join(f"{kind} {name}" for kind, name, _, _ in found[:4])
                 fail(f"chain {c}: fork at net {net} {where}: it reaches {len(found)} scan endpoints ({names})")
             kind, name, hop_inverters, hop_buffers = found[0]
+            hops.append(hop_inverters)
             inverters += hop_inverters
             buffers += hop_buffers
             if kind == "port":
@@ -268,7 +274,11 @@ def main():
             if net is None:
                 fail(f"chain {c}: {name} ({master}) has no net on QN")
         parity = (len(flops) + inverters) % 2
-        chains.append({"flops": flops, "inverters": inverters, "buffers": buffers, "parity": parity})
+        # A flop's stored bit reaches scan_out through its own QN and those after it,
+        # and through the inverters of every hop after it
+        to_out = [(len(flops) - k + sum(hops[k + 1:])) % 2 for k in range(len(flops))]
+        chains.append({"flops": flops, "inverters": inverters, "buffers": buffers, "parity": parity,
+                       "to_out": to_out})
 
     # Every scan flop on a chain
     loose = [name for name, master, _ in instances if is_scan_flop(master) and name not in on_chain]
@@ -338,6 +348,11 @@ def main():
                      % ", ".join(f"32'd{len(ch['flops'])}" for ch in reversed(chains)))
         header.write("localparam logic [7:0] CHAIN_PARITIES = 8'b%s;\n"
                      % "".join(str(ch["parity"]) for ch in reversed(chains)))
+        # Bit LONGEST_CHAIN * c + k: inversions from flop k of chain c to scan_out, modulo 2
+        longest = max(len(ch["flops"]) for ch in chains)
+        bits = "".join("".join(str(b) for b in reversed(ch["to_out"] + [0] * (longest - len(ch["flops"]))))
+                       for ch in reversed(chains))
+        header.write(f"localparam logic [{CHAINS * longest - 1}:0] TO_SCAN_OUT = {CHAINS * longest}'b{bits};\n")
     with open(out / "chain_order.txt", "w") as order:
         for c, chain in enumerate(chains):
             order.write(f"chain {c} {len(chain['flops'])}\n")
@@ -349,7 +364,11 @@ def main():
     renamed = {master: model for master, model in models.items() if model != master}
 
     def rename(match):
-        return match.group(1) + renamed.get(match.group(2), match.group(2)) + match.group(3)
+        model = renamed.get(match.group(2), match.group(2))
+        place = on_chain.get(match.group(3).strip().rstrip("(").strip())
+        if place and model.startswith("scan_flop_"):
+            model += f" #(.CHAIN({place[0]}), .PLACE({place[1]}))"
+        return match.group(1) + model + match.group(3)
 
     sim = re.sub(r"^(\s+)(\w+)(\s+(?:\\\S+\s|\w+)\s*\()", rename, text, flags=re.M)
     (out / "netlist_sim.v").write_text(sim)
