@@ -33,3 +33,11 @@ run6,route,-26.8,,11.4,,0,,0a1bd6f,"detailed route clean after 7 iterations; sla
 run6,eco,,,,,,,0a1bd6f,"38 cells resized (flow-mode WNS to +32.9 ps), then detailed_route stopped on DRT-1231 (no access point on u_bank_read.pair_write_data[62] D); ECO not applied, the routed database went to fill"
 run6,final,-26.8,-41.8,31.7,,0,10864.4,0a1bd6f,"routed database with fill, no ECO; own OpenRCX report at SS, func SDC; 92321 cells, SLVT 18.9%, utilization 54.2%"
 run6,signoff,-26.8,-41.8,10.8,,0,10864.4,0a1bd6f,"whole signoff run with --record: 24 checks pass; open slack (5 endpoints), electrical (41/39/48 slew pins), rtl; drc 0, router 0, IR 1.41%, power 104.7 mW"
+run7,synth,194.6,0.0,-8.7,,,9927.4,7b2f92f,"units mapped apart by ABC with a delay target, LVT and RVT, then sized with Vt swaps: 85963 cells, SLVT 0.5%; gate +188.6 met; floorplan 52.1%"
+run7,gplace,130.1,0.0,11.9,,,10603.4,7b2f92f,"second repair pass from +95.2; gate +113.2 met"
+run7,dplace,124.4,0.0,12.0,,,10609.7,7b2f92f,"gate +113.2 met; scan chains by clock-gate domain, 17 hops between domains"
+run7,cts,21.4,0.0,25.7,,,10642.4,7b2f92f,"SRAM gates at their pins, stock clustering, fitted RC; 1524 hold buffers; gate +56.6 failed on md_req_data paths with five hold buffers"
+run7,grt,15.3,0.0,32.0,0.00%,,10711.6,7b2f92f,"947 more hold buffers; gate +56.6 failed on bank read to lane residual paths"
+run7,route,16.6,0.0,31.9,,0,10711.6,7b2f92f,"detailed route clean; own report on OpenRCX extraction, gate 0 met"
+run7,eco,,,,,,,7b2f92f,"one repair_design buffer, no timing change needed (flow-mode setup +16.6, hold +11.3); incremental route clean"
+run7,final,17.0,0.0,31.9,,0,10711.6,7b2f92f,"with fill; 91537 cells, SLVT 5.7%; 2471 hold buffers against 4542 in run 6"

@@ -87,3 +87,9 @@ max = 17.0
 [[goal]]
 figure = "bench_turn_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: 4:3 die of 215.784 x 162.000 um, sized for 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34956.0
+max = 34958.0

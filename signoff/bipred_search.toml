@@ -29,12 +29,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after synthesis and stitches eight chains by location after detailed placement, from scan_in to scan_out; scan_enable and test_mode stay low in functional operation"
 
-# Request bits 92 to 72 are reserved in every beat kind and ignored by the block.
-[[allow]]
-what = "unread_input"
-names = ["md_req_data[72]", "md_req_data[73]", "md_req_data[74]", "md_req_data[75]", "md_req_data[76]", "md_req_data[77]", "md_req_data[78]", "md_req_data[79]", "md_req_data[80]", "md_req_data[81]", "md_req_data[82]", "md_req_data[83]", "md_req_data[84]", "md_req_data[85]", "md_req_data[86]", "md_req_data[87]", "md_req_data[88]", "md_req_data[89]", "md_req_data[90]", "md_req_data[91]", "md_req_data[92]"]
-reason = "reserved and ignored in every kind of request beat (interface, section Request)"
-
 # Crossings between clk and ring_clk, all inside config_sync
 [[crossing]]
 scheme = "synchroniser"
@@ -57,3 +51,18 @@ scheme = "qualified"
 from = ["u_config.status_shadow"]
 to = ["u_config.ring_tag_error"]
 reason = "the status bit is held while its request is high, and the ring copies it only after the synchronized request"
+
+# The gate test binds probes into the kit clock gate and the SRAM models, which the design's bench may not do.
+[[extra_bench]]
+top = "bipred_search_tb"
+files = ["model/bipred_search_model.sv", "tb/bipred_search_tb.sv", "tb/clock_gate_probes.sv"]
+plusargs = ["+test=gates"]
+
+# Hand-off views, copied to views/ by make views-release from the release database's make views
+[[rebuilt]]
+committed = "views/bipred_search.lef"
+built = "build/views/bipred_search.lef"
+
+[[rebuilt]]
+committed = "views/bipred_search_*.lib"
+built = "build/views/bipred_search_*.lib"

@@ -1,0 +1,448 @@
+bipred_search implementation flow
+=================================
+
+The flow takes ``bipred_search`` from RTL to GDS on ASAP7 at the slow corner.
+Synthesis runs in OpenROAD-flow-scripts (ORFS) with our own settings, and
+every later stage is one of our own OpenROAD scripts in ``flow/``, which reads
+the previous stage's database and writes its own under
+``build/flow/stages``. The stages are floorplan, taps, power grid, scan swap,
+global and detailed placement, scan stitching, clock tree, global and
+detailed routing, ECO and finish, followed by GDS. After each main stage a
+gate report judges setup slack and the SLVT share. The technology setup,
+the cell lists, the per-layer RC and the gates are the same for any block on
+this kit and clock, and they are what we hand over to the next block teams.
+This document describes them as the scripts use them and says what a new
+block sets and what it leaves alone.
+
+Technology setup
+----------------
+
+We never run on the ASAP7 platform as ORFS ships it. ``make platform`` runs
+``flow/setup_platform.py``, which copies the platform of
+``$FLOW_HOME/platforms/asap7`` into ``build/flow/platform`` and changes the
+copy. Every stage and ORFS synthesis read the copy, so the ORFS installation
+stays untouched.
+
+========================  ==================================================================
+Reads                     The ASAP7 platform of ORFS, and from it the SS NLDM Liberty files of
+                          the AO, INVBUF, OA, SEQ and SIMPLE groups in LVT, RVT and SLVT
+Writes                    ``build/flow/platform`` (the copy), ``dont_use.txt`` (126 cells),
+                          ``scan_twins.txt`` (18 pairs), and the copy's ``config.mk`` with its
+                          don't-use setting replaced
+Read by                   ORFS synthesis (``DONT_USE_CELLS``, which reaches ABC as
+                          ``-dont_use``), ``flow/load.tcl`` and ``flow/load_route.tcl``
+                          (``set_dont_use`` in every stage), ``flow/scan_swap.tcl`` and
+                          ``flow/floorplan.tcl`` (the scan twins)
+========================  ==================================================================
+
+The platform bars every ``*xp*`` and ``*x1p*`` cell and every ``SDF*`` and
+``ICG*`` cell. That list is removed from the copy's ``config.mk`` and replaced
+by ``dont_use.txt``. The script stops if the platform no longer sets the list
+on exactly two lines, because a silent miss would leave the platform's list in
+force. The stronger fractional drives (``xp5``, ``xp67``, ``x1p5`` and the
+like) are free again, as are the scan flops, which scan needs, and the clock
+gates, which the RTL instantiates.
+
+Don't-use list
+~~~~~~~~~~~~~~
+
+Each cell below is barred in all three flavours (``_ASAP7_75t_L``, ``_R`` and
+``_SL``), 42 cells a flavour.
+
+=====================================  ==================================================  ===============================================
+Group                                  Cells                                               Reason
+=====================================  ==================================================  ===============================================
+weakest complex gates                  every cell ending in ``xp33``, ``xp25`` or ``xp2``  The platform bars them for pin access, and we
+                                       (``INVxp33``, ``NAND2xp33`` to ``NAND5xp2``,        keep that bar. Stronger ``xp`` cells stay free.
+                                       ``NOR2xp33`` to ``NOR5xp2``, 23 AOI and OAI
+                                       cells, ``A2O1A1Ixp33``, ``A2O1A1O1Ixp25``,
+                                       ``O2A1O1Ixp33``)
+delay cells                            ``HB1xp67`` to ``HB4xp67``                          The resizer takes them for plain buffers.
+flops with a Q output                  ``DFFHQx4``, ``DFFLQx4``                            The scan flops have only QN, so these have no
+                                                                                           scan twin. Yosys otherwise maps every flop to
+                                                                                           ``DFFHQx4``.
+flop with set and reset                ``DFFASRHQNx1``                                     No scan flop has an asynchronous set or reset.
+                                                                                           The RTL uses synchronous resets for this reason.
+=====================================  ==================================================  ===============================================
+
+A flop stays free only when a scan flop of the same edge, drive and output
+exists. Those pairs go to ``scan_twins.txt``: ``DFFHQNx1`` to ``DFFHQNx3`` with
+``SDFHx1`` to ``SDFHx3``, and ``DFFLQNx1`` to ``DFFLQNx3`` with ``SDFLx1`` to
+``SDFLx3``, in each flavour. ``flow/scan_swap.tcl`` rebuilds every flop on its
+twin after the power grid, and ``flow/floorplan.tcl`` counts each flop at its
+twin's area plus one tie cell when it sizes the core. The comment in
+``flow/setup_platform.py`` says that the HB cells stay barred until hold
+repair frees them. No script frees them today, so hold repair uses plain
+buffers (see the cell lists below).
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+ABC maps to LVT and RVT only, named in that order (``ASAP7_USE_VT = LVT
+RVT``). The first flavour is the platform's primary one, so the flops that
+synthesis maps and the platform's tie, buffer and fill defaults are LVT.
+SLVT enters with the sizing step after synthesis, which moves a cell to SLVT
+only where its target needs it, and every later setup repair ends its move
+sequence with ``vt_swap``. Our own scripts name LVT cells wherever they pick
+a cell themselves (clock tree, ties, port buffers, taps). Every stage loads
+all three flavours.
+
+With SLVT in ABC's libraries, the units of ``bipred_search`` that ABC maps
+apart came out 31.6% SLVT, over the limit below, and the lane of the first
+reuse trial 31.3% after sizing. Mapped to LVT and RVT and then sized,
+``bipred_search`` had 0.7% SLVT after synthesis (commit bb4afde) and the
+lane of the second trial 1.3%.
+
+SLVT may be at most 25% of the standard cells, counted without macros, taps,
+end caps, fill and decap. Every stage gate judges it (``flow/stage_report.tcl``)
+and so does ``make check-slvt`` (``scripts/check_slvt.tcl``) on a database.
+The limit holds the leakage of the fastest flavour in check while leaving
+repair a real choice. Run 6 had 20.6% SLVT after synthesis, 17.5% after
+global placement, 18.2% after detailed placement and 18.9% on the final
+database.
+
+Synthesis settings
+~~~~~~~~~~~~~~~~~~
+
+The ORFS settings that do not depend on the design are in
+``flow/technology.mk``, which the block's settings file includes
+(``flow/config.mk`` for ``bipred_search``).
+
+======================================  ==============================================================
+Setting                                 Why
+======================================  ==============================================================
+``CORNER = WC``                         The platform's default is the fast corner. We close at SS.
+``ASAP7_USE_VT = LVT RVT``              LVT first, SLVT only from the sizing step (see above).
+``ADDER_MAP_FILE`` empty                The stock full and half adder map cost 74 ps at SS and saved
+                                        no cells (synthesis options at 60d99fd).
+``SYNTH_ARGS = -noabc``, ``ABC_AREA``   The generic ABC pass of ``synth`` is skipped and the final
+``= 0``                                 mapping uses the speed script. ``ABC_AREA = 1`` bought 18 ps
+                                        for 25% more cells and 27.6% SLVT (same runs).
+``SYNTH_HIERARCHICAL = 0``              Flat, because the SDC and sign-off name the flat instances.
+``SYNTH_HDL_FRONTEND = slang``          Only the slang frontend reads the RTL's concurrent assertions.
+``SYNTH_SCRIPT = flow/synth.tcl``       The stock script, with ABC's speed sequence given a delay
+                                        target (``flow/abc_delay.script``), and each flop named after
+                                        its own register bit as in the RTL. ABC maps each unit in the
+                                        block's ``SYNTH_UNITS`` on its own, and
+                                        ``flow/synth_flatten.tcl`` flattens them again.
+``SYNTH_SLANG_ARGS =``                  Unpacked arrays stay plain registers. Inferred as memories, the
+``--no-implicit-memories``              words of an array written in one cycle were merged into wide
+                                        ones, whose flop names belong to other bits of the RTL, and the
+                                        equivalence check pairs flops by name. The lane's arrays
+                                        merged in the same way, so the setting concerns every block,
+                                        but for now each block's file sets it.
+``SYNTH_UNITS``                         Set by the block: module and instance pairs of the units that
+                                        ABC maps apart, or empty for one flat ABC run.
+``ABC_DELAY_TARGET``                    Set by the block for its period: the period less the synthesis
+                                        gate, the 30 ps uncertainty and about 110 ps of the scan flop's
+                                        clock-to-output and setup (610 ps at 943 ps). Without a target
+                                        ABC mapped the lane adders as ripple chains.
+``SKIP_REPORT_METRICS = 1``             Our own gate report replaces the stock one.
+======================================  ==============================================================
+
+The adder map and ``ABC_AREA`` figures are from the record of the synthesis
+option runs (Synthesis options at the slow corner, section Flat synthesis),
+on ``bipred_search`` at commit 60d99fd.
+
+After mapping and flattening, ``flow/synth_size.tcl`` sizes the netlist
+with the resizer against the flow constraints, without wires, in the block's
+outline (``FLOW_DIE_AREA``, ``FLOW_CORE_AREA``). Its moves are size up, pin
+swap and Vt swap, and it aims 20 ps past the synthesis gate (210 ps at
+943 ps), because the scan twins that come later cost about that much a path.
+There is no power recovery after it. The sized netlist is the one that the
+synthesis gate judges and the floorplan reads.
+
+Cell lists
+----------
+
+Apart from the don't-use list, the kit's cells are chosen in these places.
+
+=====================  ==============================================================  ==============================================
+Role                   Cells                                                           Where
+=====================  ==============================================================  ==============================================
+scan flops             ``SDFHx1`` to ``SDFHx3``, ``SDFLx1`` to ``SDFLx3``, same        ``flow/scan_swap.tcl`` from ``scan_twins.txt``
+                       flavour as the flop they replace
+scan input ties        ``TIELOx1_ASAP7_75t_L``, one net for every SI until stitching,  ``flow/scan_swap.tcl``, ``flow/scan.tcl``
+                       then one tie per load; ``TIEHIx1_ASAP7_75t_L`` likewise
+clock gates            ``ICGx1_ASAP7_75t_L`` in the RTL, ``ICGx3_ASAP7_75t_L`` for     ``rtl/clock_gate.sv``, ``flow/cts.tcl``
+                       the twelve SRAM gates, which drive their macro's clock pin
+clock tree             root ``BUFx12_ASAP7_75t_L``, buffers ``BUFx4``, ``BUFx8`` and   ``flow/cts.tcl``, ``flow/sram_clock.tcl``
+                       ``BUFx12`` in LVT, and ``BUFx4_ASAP7_75t_L`` to take an SRAM
+                       gate from higher up the tree
+port buffers           ``BUFx2_ASAP7_75t_L`` on every input and output                 ``flow/gplace.tcl``
+hold buffers           none named. ``repair_timing -hold`` picks a free buffer; in     ``flow/cts.tcl``, ``flow/grt.tcl``,
+                       run 6's clock tree stage it inserted 2,120 hold buffers, all    ``flow/eco.tcl``
+                       ``BUFx2_ASAP7_75t_R``
+well taps, end caps    ``TAPCELL_ASAP7_75t_L`` for both, every 25 um, with a 2 um      ``flow/tap.tcl``
+                       halo round the macros
+fill and decap         ``DECAPx10``, ``DECAPx6``, ``DECAPx4``, ``DECAPx2``,            ``flow/finish.tcl``
+                       ``DECAPx1``, ``FILLER``, ``FILLERxp5`` in all three flavours,
+                       after detailed routing
+input drive in SDC     ``BUFx2_ASAP7_75t_L`` on every input, 10 fF on every output     ``constraints/bipred_search.sdc``
+=====================  ==============================================================  ==============================================
+
+Fill goes in after routing because the filler cells carry only the rails.
+Each gap takes fill of its neighbours' flavour, so every flavour is offered.
+The hold buffer is whatever the resizer finds cheapest among the free
+buffers, so a change to the don't-use list also changes the hold buffers.
+
+Per-layer RC
+------------
+
+Placement and global routing estimate wire parasitics from per-length
+values. The platform's values come from a correlation on other designs, so
+we fit our own to OpenRCX extraction of a routed ``bipred_search`` and load
+them after the platform's in every stage (``flow/load.tcl`` and
+``flow/load_route.tcl`` source ``flow/layer_rc.tcl`` after the platform's
+``setRC.tcl``). The layer values serve estimates from global routes, and the
+two wire values serve estimates from placement, which has no layers.
+
+``flow/layer_rc.tcl`` is generated by ``make rc-fit`` and must not be edited.
+Its header says that it was fitted to OpenRCX on the routed database of run 6
+(``5_2_route.odb`` at commit 0a1bd6f, 92,421 nets), with the layer values per
+um of global-route length and the wire values per um of detailed-route
+length. The coefficient of determination is 0.9924 for resistance and
+0.9715 for capacitance. M1 keeps the platform's values, because it carries
+under 0.5% of the length.
+
+============  ====================  ==================  ====================  ==================
+Layer         Resistance (ohm/um)   Platform (ohm/um)   Capacitance (fF/um)   Platform (fF/um)
+============  ====================  ==================  ====================  ==================
+M1            70.42 (kept)          70.42               0 (kept)              0
+M2            24.18                 46.23               0.1529                0.1845
+M3            31.23                 36.33               0.1504                0.1540
+M4            18.01                 20.31               0.1871                0.1894
+M5            18.87                 19.30               0.1714                0.1716
+M6            11.89                 11.86               0.1752                0.1761
+M7            12.48                 12.53               0.1746                0.1470
+signal wire   42.42                 32.32               0.1713                0.1733
+clock wire    45.59                 51.40               0.1603                0.1445
+============  ====================  ==================  ====================  ==================
+
+Via resistances stay at the platform's values, because the fit takes the
+vias' part off each net's resistance before it fits the layers. M8 and M9
+carry only power and have no values.
+
+The fit
+~~~~~~~
+
+``make rc-fit`` (``mk/rc.mk``) runs two steps on a routed database, by
+default ``build/flow/stages/5_2_route.odb`` with the functional SDC:
+
+1. ``flow/rc_fit.tcl`` reads every routed signal and clock net's length per
+   layer in the detailed route and in the global route that the database
+   keeps, and its via count per cut layer, then extracts with the platform's
+   OpenRCX rules and writes one line a net with its extracted resistance and
+   wire capacitance (``build/rc/net_rc.csv``).
+2. ``flow/rc_fit.py`` fits resistance and capacitance per layer by least
+   squares without intercept. A layer with under 0.5% of the length, or with
+   a coefficient that comes out zero or negative, keeps the value in force
+   when the table was written (the platform's, for run 6's fit), and the
+   other layers are fitted again. The wire values are the ratio of
+   extracted resistance and capacitance to detailed-route length over all
+   signal or all clock nets. The result goes to ``build/rc/layer_rc.tcl``.
+
+The result takes effect only when it is copied over ``flow/layer_rc.tcl``
+and committed. Set ``RC_RUN`` to the run and commit of the database, so that
+the header names them, for example
+``make rc-fit RC_ROUTED=build/flow2/stages/5_2_route.odb RC_RUN="run 6 (commit 0a1bd6f)"``.
+
+Correlation
+~~~~~~~~~~~
+
+``make check-rc`` (``scripts/rc_correlation.tcl``) holds the estimate to the
+extraction on a routed database. It loads the layer file under test, takes
+the global-route estimate from the guides that the database keeps, then
+extracts with OpenRCX through a SPEF and compares the two. It passes when
+every routed net was extracted and all three figures hold:
+
+=====================================  ==============================================
+Figure                                 Limit
+=====================================  ==============================================
+total wire capacitance                 estimate within 5% of extraction
+nets longer than 20 um                 at least 90% within 15% in wire capacitance
+worst setup slack                      estimate within 25 ps of the extracted one
+=====================================  ==============================================
+
+``make check-rc-bad`` runs the same check with M2 to M4 at half their
+capacitance and passes only if the check fails on total capacitance. On run
+6's routed database with the platform's values the check failed on all three
+figures: the estimate was 17.2% above extraction in total capacitance, 65.9%
+of the long nets were within 15%, and the estimated WNS (+19.4 ps) was 46.3
+ps above the extracted one (-26.8 ps), as the record of run 6 (Run 6: second
+pass, with the frozen RTL, section Sign-off) gives them. No run record yet
+gives the three figures for the fitted values. They were fitted on the same
+database, so a passing ``check-rc`` there shows only that the fit holds its
+own data. The fit is proven once a later run's routed database passes.
+
+Stage gates
+-----------
+
+After synthesis and after each stage from global placement on,
+``flow/stage_report.tcl`` times the design at SS in the functional mode and
+fails the stage when the worst setup slack is short of a share of the period
+or when SLVT is over 25% of the cells. The share falls as the design gets
+closer to its real wires. ``REPORT_ONLY=1`` prints the verdict and goes on,
+which CI and ``make signoff`` use while the gates are not met.
+
+==============  ==========================  =====================  ============  =========  ============  ===========
+Target          Database                    Parasitics             Clocks        Share      At 943 ps     Run 6
+==============  ==========================  =====================  ============  =========  ============  ===========
+report-synth    sized netlist, scan twins   none                   ideal         20%        +188.6 ps     +86.5 ps
+                swapped in
+report-gplace   ``3_1_gplace.odb``          placement              ideal         12%        +113.2 ps     +70.4 ps
+report-dplace   ``3_2_dplace.odb``          placement              ideal         12%        +113.2 ps     +109.1 ps
+report-cts      ``4_1_cts.odb``             placement              propagated    6%         +56.6 ps      +15.9 ps
+report-grt      ``5_1_grt.odb``             global route           propagated    6%         +56.6 ps      +19.4 ps
+report-route    ``5_2_route.odb``           OpenRCX, via SPEF      propagated    0          0 ps          -26.8 ps
+report-final    ``6_1_finish.odb``          OpenRCX, via SPEF      propagated    0          0 ps          -26.8 ps
+==============  ==========================  =====================  ============  =========  ============  ===========
+
+Every gate reads only the SS Liberty files (``flow/load.tcl``) and the
+functional constraints (``constraints/func.sdc``), so the test pins are held
+at 0 and the clock uncertainty (30 ps for setup) and the 5% on-chip variation
+of the SDC are part of the slack. The stages themselves repair with the flow
+constraints (``constraints/flow.sdc``), which leave the test pins free. Once
+the tree is built, the report marks the clock tree as built before it reads
+the SDC, so that the port budgets count from the tree's mean arrival at the
+registers. Placement and global-route parasitics use ``flow/layer_rc.tcl``.
+Each report writes a summary (cells, flops, cell area, cells per flavour,
+WNS, TNS, hold, required slack) and the setup, hold, endpoint, electrical
+and cell reports to ``build/flow/reports``. The run 6 column is from the
+record of run 6. Its routed figure came from the ECO stage's extraction with
+both corners loaded, and its final figure from ``report-final``.
+
+Another period
+~~~~~~~~~~~~~~
+
+The shares stay as they are. For another clock, the period must change in
+the SDC, in ``ABC_CLOCK_PERIOD_IN_PS`` and ``ABC_DELAY_TARGET``, in
+``FLOW_CLOCK_PERIOD`` for the gate reports and in the repair margins, which are set in picoseconds past the gate that follows each
+stage:
+
+========================  ================  ==========  =================================
+Script                    Repair            At 943 ps   Rule
+========================  ================  ==========  =================================
+``flow/synth_size.tcl``   setup margin      210 ps      synthesis gate (20%) + 20 ps
+``flow/gplace.tcl``       setup margin      130 ps      placement gate (12%) + 17 ps
+``flow/cts.tcl``          setup margin      75 ps       tree gate (6%) + 18 ps
+``flow/grt.tcl``          setup margin      30 ps       kept for the routed gate of 0
+``flow/eco.tcl``          setup margin      10 ps       kept
+========================  ================  ==========  =================================
+
+At 1,250 ps (800 MHz), for example, the gates become +250 ps after synthesis,
++150 ps after placement, +75 ps after the tree and 0 once routed, the
+sizing, placement and tree margins 270 ps, 167 ps and 93 ps, and the ABC
+delay target about 1,250 - 250 - 30 - 110 = 860 ps. The hold margins (10 ps
+at the tree and the ECO, 15 ps at global routing) do not scale with the
+period.
+
+What a block sets and what it keeps
+-----------------------------------
+
+A new block on ASAP7 reuses the technology setup, the synthesis settings,
+the per-layer RC, the cell lists, the gate shares and the stage scripts, and
+sets its own design. Its own settings are:
+
+- its name, sources and SDC, and its clock period in the SDC, in
+  ``ABC_CLOCK_PERIOD_IN_PS``, ``ABC_DELAY_TARGET`` and ``FLOW_CLOCK_PERIOD``
+- the units that ABC maps apart (``SYNTH_UNITS``), empty for a small block
+- its macros, with their LEF and Liberty views, their placement and their
+  power grid
+- its outline (utilization and aspect until the RTL is frozen, a fixed core
+  after), its pins by edge and any blockages
+- its port budgets, uncertainty and drive, as its interface asks
+- the placement density, the clock tree's cluster size and diameter, and
+  the repair margins for its period
+- its scan enable port
+
+It must not change, for its own convenience, the don't-use list and the
+scan twins, the flavour order and the 25% SLVT limit, the WC corner and the
+mapping settings, ``flow/layer_rc.tcl`` (only ``make rc-fit`` writes it,
+and only a passing ``check-rc`` adopts it), the gate shares, the routing
+layers (signals on M2 to M7, M8 and M9 for power only), the grid's strap
+widths and via pitches, which follow the kit's rules, and the tap distance.
+A change to any of these is a change to the flow for every block, and it
+goes through this document.
+
+File split
+~~~~~~~~~~
+
+The ORFS settings live in two files. ``flow/technology.mk`` holds the
+reusable ones (platform, frontend, flavours, corner, mapping and the
+synthesis script). The block's settings file sets ``PROJECT_DIR``, includes
+the technology file and then sets the design's name, sources, SDC, macro
+views, units and ABC targets. ``flow/config.mk`` is that file for
+``bipred_search`` and ``flow/reuse/satd_lane.mk`` for the lane of the reuse
+trial. Note that ``flow/technology.mk`` points ORFS at the platform copy in
+``build/flow/platform``, so a block that builds elsewhere sets
+``PLATFORM_DIR`` to its own copy after the include, as the lane's file does.
+
+``SYNTH_UNITS`` gives each unit as its module and instance name. The slang
+frontend names the instance's module ``<module>$<top>.<instance>``, and make
+would take that ``$`` for a variable, so ``flow/synth.tcl`` adds the top's
+name from ``DESIGN_NAME`` itself. For ``bipred_search`` the line is::
+
+    export SYNTH_UNITS = satd_lane u_lane[0] satd_lane u_lane[1] satd_lane u_lane[2] bank_read u_bank_read candidate_unit u_candidates load_unit u_load refine_ctrl u_refine
+
+which gives ``satd_lane$bipred_search.u_lane[0]`` and so on, the same keep
+list as the unit list that ``flow/synth.tcl`` held before. A settings file
+that does not set ``SYNTH_UNITS`` at all stops synthesis with an error.
+
+The block's makefile exports the rest to our own scripts. The main
+``Makefile`` does this for ``bipred_search`` and
+``flow/reuse/satd_lane_trial.mk`` for the lane:
+
+=====================  ==================================  =========================  ===========================================
+Variable               ``bipred_search``                   ``satd_lane``              Read by
+=====================  ==================================  =========================  ===========================================
+``FLOW_DESIGN``        ``bipred_search``                   ``satd_lane``              ``flow/load.tcl``, ``flow/synth_flatten.tcl``
+``FLOW_MACROS``        ``fakeram_256x64 fakeram7_128x64``  empty                      both loaders, ``flow/synth_flatten.tcl``
+``FLOW_CLOCK_PERIOD``  943.0                               943.0                      ``flow/stage_report.tcl``
+``FLOW_SCAN_ENABLE``   ``scan_enable``                     ``test_enable``            ``flow/scan_swap.tcl``
+``FLOW_DIE_AREA``      0 0 215.784 162.000                 0 0 66.474 66.960          ``flow/synth_size.tcl``, the floorplans
+``FLOW_CORE_AREA``     2.16 2.16 213.624 159.840           2.16 2.16 64.314 64.800    ``flow/synth_size.tcl``, the floorplans
+=====================  ==================================  =========================  ===========================================
+
+Each recipe adds the stage's own ``FLOW_PLATFORM``, ``FLOW_INPUT``,
+``FLOW_SDC`` and ``FLOW_OUTPUT``. The stage scripts source ``flow/load.tcl``
+by its path from the project folder, so every stage runs from there.
+
+The block-specific scripts of ``bipred_search`` are ``flow/floorplan.tcl``
+(its SRAM banks through ``flow/place_macros.tcl``, its pins by name and the
+channels between the banks), ``flow/sram_clock.tcl``, the SRAM gate sizing
+in ``flow/cts.tcl`` and the SRAM grid in ``flow/pdn.tcl``. A new block takes
+``flow/reuse/floorplan.tcl`` in place of the first. It reads the same two
+outline variables, or without them sizes the core for ``FLOW_UTILIZATION``
+and ``FLOW_ASPECT`` and prints the two values to fix, and then sources the
+block's macro script (``FLOW_MACRO_PLACEMENT``, optional) and pin script
+(``FLOW_PINS``). ``flow/pdn.tcl`` names the two SRAM masters in its macro
+grid, so on a block without them pdngen warns twice (PDN-1031) and goes on.
+
+Reuse on another top
+~~~~~~~~~~~~~~~~~~~~
+
+The lane's files under ``flow/reuse`` are the starting point for a new block:
+
+1. Copy ``flow/reuse/satd_lane.mk`` and set the design, sources, SDC,
+   ``SYNTH_UNITS``, ``SYNTH_SLANG_ARGS``, the ABC targets and the platform
+   copy.
+2. Copy ``flow/reuse/satd_lane_trial.mk``, point it at the new settings
+   file and set the build folder and the ``FLOW_*`` exports.
+3. Write the SDC, and a pin script in the style of
+   ``flow/reuse/satd_lane_pins.tcl``, which sees the core edges
+   (``core_left``, ``core_bottom``, ``core_right``, ``core_top``).
+4. Give a first outline, run synthesis and run ``flow/reuse/floorplan.tcl``
+   once with ``FLOW_CORE_AREA`` empty and ``FLOW_UTILIZATION`` and
+   ``FLOW_ASPECT`` set. The sizing step places nothing, so a rough first
+   outline does not change the netlist much. Fix the printed areas in the
+   makefile.
+5. Run ``make -f <makefile> report-synth report-gplace``.
+
+We ran this on ``satd_lane`` (``rtl/satd_lane.sv`` with
+``rtl/clock_gate.sv``) in ``build/reuse``, with only the project's scripts
+apart from the floorplan template. The lane passed the placement gate at
++130.0 ps with 3.7% SLVT, and missed the synthesis gate only on its SATD
+outputs, whose budget leaves less than a flop's clock-to-output inside the
+lane. The record of that trial (Reuse trial: satd_lane as a block of its
+own) gives the figures and the remaining findings.
