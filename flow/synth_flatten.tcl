@@ -12,4 +12,7 @@ yosys setattr -mod -unset keep_hierarchy
 # Dots, as in the flat netlist, so that constraints and reports name the same registers
 yosys scratchpad -set flatten.separator .
 yosys flatten
+# Units mapped apart keep logic whose outputs no other unit reads: 234 registers (the bank
+# read's unused column bits and the reserved request bits) and about 1,100 gates in run 8.
+yosys opt_clean
 yosys write_verilog -noattr -noexpr -nohex -nodec $::env(FLOW_OUTPUT)

@@ -29,6 +29,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after synthesis and stitches eight chains by location after detailed placement, from scan_in to scan_out; scan_enable and test_mode stay low in functional operation"
 
+# Request bits 92 to 72 are reserved in every beat kind and ignored by the block, so synthesis
+# removes their pin registers.
+[[allow]]
+what = "unread_input"
+names = ["md_req_data[72]", "md_req_data[73]", "md_req_data[74]", "md_req_data[75]", "md_req_data[76]", "md_req_data[77]", "md_req_data[78]", "md_req_data[79]", "md_req_data[80]", "md_req_data[81]", "md_req_data[82]", "md_req_data[83]", "md_req_data[84]", "md_req_data[85]", "md_req_data[86]", "md_req_data[87]", "md_req_data[88]", "md_req_data[89]", "md_req_data[90]", "md_req_data[91]", "md_req_data[92]"]
+reason = "reserved and ignored in every kind of request beat (interface, section Request)"
+
 # Crossings between clk and ring_clk, all inside config_sync
 [[crossing]]
 scheme = "synchroniser"
