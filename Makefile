@@ -107,7 +107,7 @@ $(eval $(call stage,3_2_dplace,$(STAGES)/3_1_gplace.odb,dplace,))
 $(eval $(call stage,3_3_stitch,$(STAGES)/3_2_dplace.odb,scan_stitch,))
 
 # Clock tree to the final database, with both corners loaded
-ROUTE_LOADER := flow/load_route.tcl flow/layer_rc.tcl
+ROUTE_LOADER := flow/load_route.tcl flow/layer_rc.tcl flow/trim_hold.tcl
 ROUTE_ENV = FLOW_REPORTS=$(REPORTS)/$(1)
 $(eval $(call stage,4_1_cts,$(STAGES)/3_3_stitch.odb,cts,$(ROUTE_LOADER)))
 $(eval $(call stage,5_1_grt,$(STAGES)/4_1_cts.odb,grt,$(ROUTE_LOADER),FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(REPORTS)/grt))

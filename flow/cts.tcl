@@ -53,10 +53,13 @@ report_clock_latency -include_internal_latency
 # Slew and capacitance with margin at both corners, ahead of the timing repair
 repair_design -slew_margin 20 -cap_margin 10
 
-# Setup aims past the tree gate of 57 ps, and hold keeps 10 ps at every corner for routing.
+# Setup aims past the tree gate of 57 ps, and hold keeps 10 ps at every corner for routing;
+# hold buffers that a path can spare are taken out again (flow/trim_hold.tcl).
 # A 20 ps margin took about 6,500 hold buffers in run 5, mostly on scan hops.
 repair_timing -setup -setup_margin 75 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+source flow/trim_hold.tcl
+trim_hold_buffers 10 90
 detailed_placement
 check_placement -verbose
 

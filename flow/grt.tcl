@@ -25,8 +25,12 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 30 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+# Setup aims past the 6% gate that global routing shares with the tree.
+repair_timing -setup -setup_margin 75 -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
+# Hold keeps the tree's 10 ps: the routed ECO repairs hold again on extracted parasitics.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+source flow/trim_hold.tcl
+trim_hold_buffers 10 90
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt
