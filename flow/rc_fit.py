@@ -9,6 +9,9 @@ import numpy as np
 # A layer with less of the length than this keeps its platform value.
 MIN_SHARE = 0.005
 
+# The correlation counts nets longer than this (um of detailed-route length) one by one.
+LONG_NET = 20.0
+
 
 def read_table(path):
     units = {}
@@ -85,6 +88,41 @@ def fit_layers(lengths, target, present):
     return coefficients, fixed, determination
 
 
+def fit_layers_relative(lengths, target, present, long_nets):
+    """Capacitance per layer for the correlation's two capacitance figures at once.
+
+    The correlation asks that the total be within 5% and that nine in ten nets longer than
+    20 um be within 15% each. A plain least-squares fit is ruled by the largest nets and
+    leaves the long nets' ratios off centre. This fit minimizes the sum of the squared
+    relative errors of the long nets, under the condition that the estimate's total over
+    every net equals the extracted total. Layers held as in fit_layers."""
+    share = lengths.sum(axis=0) / lengths.sum()
+    fixed = share < MIN_SHARE
+    weights = 1.0 / target[long_nets]
+    while True:
+        free = ~fixed
+        remainder = target - lengths[:, fixed] @ present[fixed]
+        weighted = lengths[long_nets][:, free] * weights[:, None]
+        goal = remainder[long_nets] * weights
+        totals = lengths[:, free].sum(axis=0)
+        count = int(free.sum())
+        system = np.zeros((count + 1, count + 1))
+        system[:count, :count] = 2.0 * weighted.T @ weighted
+        system[:count, count] = totals
+        system[count, :count] = totals
+        right = np.concatenate([2.0 * weighted.T @ goal, [remainder.sum()]])
+        solution = np.linalg.solve(system, right)[:count]
+        if (solution > 0).all():
+            break
+        fixed[np.flatnonzero(free)[solution <= 0]] = True
+    coefficients = present.copy()
+    coefficients[free] = solution
+    estimate = lengths @ coefficients
+    ratio = estimate[long_nets] / target[long_nets]
+    within = float(np.mean(np.abs(ratio - 1.0) <= 0.15))
+    return coefficients, fixed, within, float(estimate.sum() / target.sum() - 1.0)
+
+
 def fit_wire(length, target):
     return float(length @ target / (length @ length))
 
@@ -112,14 +150,18 @@ def main():
     resistance, resistance_fixed, resistance_fit = fit_layers(
         lengths[resistive], data["resistance"][resistive] - data["via_resistance"][resistive], present_resistance
     )
-    capacitance, capacitance_fixed, capacitance_fit = fit_layers(
-        lengths, data["capacitance"], present_capacitance
+    routed_length = data["lengths"]["detailed"].sum(axis=1)
+    long_nets = routed_length > LONG_NET
+    if not long_nets.any():
+        raise ValueError(f"{args.table}: no nets longer than {LONG_NET} um")
+    capacitance, capacitance_fixed, long_within, total_error = fit_layers_relative(
+        lengths, data["capacitance"], present_capacitance, long_nets
     )
+    _, _, capacitance_fit = fit_layers(lengths, data["capacitance"], present_capacitance)
 
     # The placement estimate follows Steiner trees, which come close to the detailed-route
     # length, and has no vias, so the wire values take that length and the whole resistance.
     wire = {}
-    routed_length = data["lengths"]["detailed"].sum(axis=1)
     for kind in ("signal", "clock"):
         chosen = data["type"] == kind
         if not chosen.any():
@@ -131,7 +173,9 @@ def main():
 
     share = lengths.sum(axis=0) / lengths.sum()
     print(f"{len(routed_length)} nets, {routed_length.sum():.1f} um routed, {lengths.sum():.1f} um of {args.lengths} route")
-    print(f"coefficient of determination: resistance {resistance_fit:.4f}, capacitance {capacitance_fit:.4f}")
+    print(f"coefficient of determination: resistance {resistance_fit:.4f}, capacitance of a plain fit {capacitance_fit:.4f}")
+    print(f"capacitance on this table: total {100 * total_error:+.2f}%, {100 * long_within:.1f}% of"
+          f" {int(long_nets.sum())} nets over {LONG_NET:g} um within 15%")
     print(f"{'layer':6} {'share':>7} {'ohm/um':>9} {'fF/um':>8}")
     for index, name in enumerate(layers):
         print(f"{name:6} {100 * share[index]:6.2f}% {resistance[index]:9.3f} {capacitance[index]:8.4f}")
@@ -144,7 +188,11 @@ def main():
         if args.run:
             output.write(f"# Database of {args.run}\n")
         output.write(f"# Layer values per um of {args.lengths}-route length, wire values per um of detailed-route length\n")
-        output.write(f"# Coefficient of determination: resistance {resistance_fit:.4f}, capacitance {capacitance_fit:.4f}\n")
+        output.write(f"# Resistance by least squares (coefficient of determination {resistance_fit:.4f})\n")
+        output.write("# Capacitance by least relative error on the nets over"
+                     f" {LONG_NET:g} um, with the total held equal\n")
+        output.write(f"# On the fitted table: total {100 * total_error:+.2f}%, {100 * long_within:.1f}% of"
+                     f" {int(long_nets.sum())} nets over {LONG_NET:g} um within 15%\n")
         for label, fixed in (("resistance", resistance_fixed), ("capacitance", capacitance_fixed)):
             kept = [name for index, name in enumerate(layers) if fixed[index]]
             if kept:

@@ -14,7 +14,7 @@ RC_LOAD = FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$(RC_ROUTED) FLOW_SDC=$(RC_S
 
 # The fit goes to build/rc. It takes effect once copied to flow/layer_rc.tcl, which every
 # stage loads after the platform's setRC.tcl. The committed file is this recipe's output on
-# run 6's routed database (RC_ROUTED at its 5_2_route.odb, RC_RUN="run 6 (commit 0a1bd6f)").
+# run 8's routed database (RC_ROUTED at its 5_2_route.odb, RC_RUN="run 8 (commit 857a9f3)").
 rc-fit: $(RC_DIR)/layer_rc.tcl
 
 $(RC_DIR)/net_rc.csv: $(RC_ROUTED) flow/rc_fit.tcl flow/load.tcl $(PLATFORM_COPY)/rcx_patterns.rules
