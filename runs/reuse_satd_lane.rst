@@ -7,7 +7,7 @@ through the technology setup, synthesis, floorplan, taps, power grid, scan
 swap and global placement, with the synthesis and placement gates. It shows
 how much of the flow a next block can take as it is. The second trial,
 whose figures are given here, ran the project's own scripts at commit
-219da2d, with ``flow/synth.tcl`` and ``flow/reuse`` as in the working tree,
+219da2d (of a history that was not kept; its content is in 857a9f3), with ``flow/synth.tcl`` and ``flow/reuse`` as in the working tree,
 in ``build/reuse`` from a clean folder::
 
     make -f flow/reuse/satd_lane_trial.mk platform report-synth report-gplace

@@ -10,6 +10,11 @@ script that run 7 executed. Two earlier starts of run 7 were stopped after
 synthesis, when the SLVT share (31.6%) and the rtl check's naming problem
 were found; the figures below are from the third start.
 
+Those commits belong to a history of this repository that was not kept:
+their content is committed again as 943e431 to 857a9f3. Run 8 (the record
+"Run 8: run 7 repeated at 857a9f3") repeats the whole flow at 857a9f3 on
+another machine and gives every stage figure below unchanged.
+
 What changed against run 6, and why:
 
 - The md_ ports are registered at the pins by half-rate slices, so
