@@ -41,3 +41,17 @@ run7,grt,15.3,0.0,32.0,0.00%,,10711.6,7b2f92f,"947 more hold buffers; gate +56.6
 run7,route,16.6,0.0,31.9,,0,10711.6,7b2f92f,"detailed route clean; own report on OpenRCX extraction, gate 0 met"
 run7,eco,,,,,,,7b2f92f,"one repair_design buffer, no timing change needed (flow-mode setup +16.6, hold +11.3); incremental route clean"
 run7,final,17.0,0.0,31.9,,0,10711.6,7b2f92f,"with fill; 91537 cells, SLVT 5.7%; 2471 hold buffers against 4542 in run 6"
+run8,synth,194.6,0.0,-8.7,,,9927.4,857a9f3,"run 7 repeated in a clean clone on another machine; every figure equal to run 7's"
+run8,gplace,130.1,0.0,11.9,,,10603.4,857a9f3,"gate +113.2 met"
+run8,dplace,124.4,0.0,12.0,,,10609.7,857a9f3,"gate +113.2 met"
+run8,cts,21.4,0.0,25.7,,,10642.4,857a9f3,"1524 hold buffers; gate +56.6 failed on md_req_data pin registers with five hold buffers (hold at FF +40.1 against a 10 ps margin)"
+run8,grt,15.3,0.0,32.0,0.00%,,10711.6,857a9f3,"gate +56.6 failed on bank read to lane residual paths"
+run8,route,16.6,0.0,31.9,,0,10711.6,857a9f3,"gate 0 met"
+run8,final,17.0,0.0,31.9,,0,10711.6,857a9f3,"91537 cells, SLVT 5.7%; whole make signoff: SIGNOFF PASS, own checks pass, check-rc +7.06%, 70.0%, 1.3 ps"
+run9,synth,194.6,0.0,-8.7,,,9759.0,52ae684,"opt_clean after flattening: 84618 cells (1345 fewer), SLVT 0.5%; gate +188.6 met"
+run9,gplace,130.0,0.0,11.6,,,10413.7,52ae684,"gate +113.2 met"
+run9,dplace,125.3,0.0,12.4,,,10419.7,52ae684,"gate +113.2 met"
+run9,cts,35.4,0.0,14.6,,,10503.4,52ae684,"hold trim after repair (1966 hold buffers, 10 removed); gate +56.6 failed on one bank read to lane path, next endpoint +55.1"
+run9,grt,46.0,0.0,25.6,0.00%,,10526.5,52ae684,"setup repair to 75 ps, hold to 10 ps, trim (252 hold buffers, 16 removed); gate +56.6 failed on u_result_slice.out_valid and md_req_data pin registers"
+run9,route,49.8,0.0,25.2,,0,10526.5,52ae684,"gate 0 met; ECO then added 62 hold buffers"
+run9,final,48.5,0.0,26.7,,0,10531.2,52ae684,"90026 cells, SLVT 5.7%; check-rc +0.31%, 65.1%, 3.8 ps"
