@@ -110,14 +110,14 @@ $(eval $(call stage,3_3_stitch,$(STAGES)/3_2_dplace.odb,scan_stitch,))
 ROUTE_LOADER := flow/load_route.tcl flow/layer_rc.tcl flow/trim_hold.tcl
 ROUTE_ENV = FLOW_REPORTS=$(REPORTS)/$(1)
 $(eval $(call stage,4_1_cts,$(STAGES)/3_3_stitch.odb,cts,$(ROUTE_LOADER)))
-$(eval $(call stage,5_1_grt,$(STAGES)/4_1_cts.odb,grt,$(ROUTE_LOADER),FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(REPORTS)/grt))
+$(eval $(call stage,5_1_grt,$(STAGES)/4_1_cts.odb,grt,$(ROUTE_LOADER),FLOW_REPORTS=$(REPORTS)/grt))
 $(eval $(call stage,5_2_route,$(STAGES)/5_1_grt.odb,drt,$(ROUTE_LOADER),FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(REPORTS)/route,$(ROUTE_CORES)))
 
 # ECO on the routed database, from its own extraction
 $(STAGES)/5_3_eco.spef: $(STAGES)/5_2_route.odb $(call stamped,flow/eco_extract.tcl $(ROUTE_LOADER)) $(LOADER)
 	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$< FLOW_SDC=constraints/flow.sdc FLOW_OUTPUT=$@ FLOW_CLOCK_TREE_BUILT=1 \
 		$(OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco_extract.tcl
-$(eval $(call stage,5_3_eco,$(STAGES)/5_2_route.odb,eco,$(ROUTE_LOADER),FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(REPORTS)/eco FLOW_SPEF=$(STAGES)/5_3_eco.spef,$(ROUTE_CORES)))
+$(eval $(call stage,5_3_eco,$(STAGES)/5_2_route.odb,eco,$(ROUTE_LOADER),FLOW_REPORTS=$(REPORTS)/eco FLOW_SPEF=$(STAGES)/5_3_eco.spef,$(ROUTE_CORES)))
 $(STAGES)/5_3_eco.odb: $(STAGES)/5_3_eco.spef
 
 $(eval $(call stage,6_1_finish,$(STAGES)/5_3_eco.odb,finish,$(ROUTE_LOADER),FLOW_CLOCK_TREE_BUILT=1 FLOW_FINAL=$(FINAL)))

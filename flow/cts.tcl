@@ -49,11 +49,10 @@ repair_clock_nets
 # Legal tree
 detailed_placement
 
-# Budgets again
-set ::clock_tree_built 1
-read_flow_sdc
+# Budgets again, with the reference register picked on placement parasitics
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_flow_sdc_on_tree
 report_clock_skew
 report_clock_latency -include_internal_latency
 

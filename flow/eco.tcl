@@ -5,7 +5,14 @@ set reports $::env(FLOW_REPORTS)
 file mkdir $reports
 set block [ord::get_db_block]
 
-# One rule set serves both corners.
+# One rule set serves both corners. The budgets' reference register is picked on the
+# extraction, as sign-off picks it.
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+}
+read_flow_sdc_on_tree
+# A load set after the parasitics is timed wrongly until they are read again.
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(FLOW_SPEF)
 }

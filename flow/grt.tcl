@@ -17,8 +17,10 @@ proc route_or_stop {args} {
 }
 route_or_stop -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
-# Repair on global-route parasitics
+# Repair on global-route parasitics, with the budgets' reference register picked on them
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+read_flow_sdc_on_tree
 repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement

@@ -44,13 +44,38 @@ proc read_flow_sdc {} {
     }
 }
 
-# Once the tree is built, the port budgets follow its mean arrival at the registers.
+# Once the tree is built, the port budgets follow its mean arrival at the registers, and the
+# SDC picks the register nearest that mean when it is read. Sign-off reads it on extracted
+# parasitics. Read before any parasitics, it picked another register, and in run 10 our reports
+# read the md_ port paths up to 26 ps better than sign-off. So the stages that repair timing
+# after the tree (cts, grt, eco) load the SDC without the tree, give the nets their parasitics
+# with the clocks propagated, and then read it again with read_flow_sdc_on_tree. Stages that
+# only route (drt, finish) set FLOW_CLOCK_TREE_BUILT and read it once.
 if {[info exists ::env(FLOW_CLOCK_TREE_BUILT)] && $::env(FLOW_CLOCK_TREE_BUILT) eq "1"} {
     set ::clock_tree_built 1
 }
 read_flow_sdc
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
+}
+
+# The second reading, with the tree built and the stage's parasitics in place. A port delay
+# that was set with a reference register cannot be replaced, so the first reading must have
+# been without the tree.
+proc read_flow_sdc_on_tree {} {
+    if {[info exists ::clock_tree_built]} {
+        error "read_flow_sdc_on_tree: the SDC was already read with the tree built (FLOW_CLOCK_TREE_BUILT)"
+    }
+    set ::clock_tree_built 1
+    read_flow_sdc
+    set_propagated_clock [all_clocks]
+    set chosen [array get ::clock_arrival::chosen]
+    if {![llength $chosen]} {
+        error "read_flow_sdc_on_tree: the SDC picked no reference register"
+    }
+    foreach {name pin} $chosen {
+        puts "port budgets: reference [lindex [split $name ,] 1] for [lindex [split $name ,] 0]"
+    }
 }
 
 # Parasitics
