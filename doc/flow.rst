@@ -330,10 +330,17 @@ port budgets count from the register nearest the tree's mean arrival as
 sign-off picks it, with wires. The loader's first reading, before any
 parasitics, would pick another register: on a trial's global-route database
 it arrived 17.8 ps early, and the worst ``md_req_data`` path read +64.2 ps
-instead of +46.4 ps. The flow's own stages (``flow/cts.tcl``,
-``flow/grt.tcl``, ``flow/eco.tcl``) still read the SDC before they estimate
-or read the stage's parasitics, so their repair may see the port paths with
-another reference than the report; that is open. Placement and global-route parasitics use ``flow/layer_rc.tcl``.
+instead of +46.4 ps. The flow's own stages that repair after the tree
+(``flow/cts.tcl``, ``flow/grt.tcl``, ``flow/eco.tcl``) do the same: the loader
+reads the SDC without the tree, the stage propagates the clocks, estimates the
+placement or global-route parasitics or reads the ECO's extraction, and then
+reads the SDC again with the tree built (``read_flow_sdc_on_tree`` in
+``flow/load_route.tcl``), so that the repair sees the port paths with the
+register that sign-off picks. A port delay that was set with a reference
+register cannot be replaced, so those stages must not be given
+``FLOW_CLOCK_TREE_BUILT=1``; the procedure stops if they are. Before this
+change, global routing repaired against a register picked without wires and
+ended at +49.5 ps (run 12); with it, +73.8 ps (run 13). Placement and global-route parasitics use ``flow/layer_rc.tcl``.
 Each report writes a summary (cells, flops, cell area, cells per flavour,
 WNS, TNS, hold, required slack) and the setup, hold, endpoint, electrical
 and cell reports to ``build/flow/reports``. The run 6 column is from the
@@ -409,8 +416,9 @@ SLVT buffers, ``-no_insertion_delay``           499 (hold     (-13.4 ps)    not 
 SLVT buffers, a BUFx12 at the clock pin, the    2,185 (hold   (+73.3 ps)    not run
 sizing pass                                     left at
                                                 -6.5 ps)
-SLVT buffers and the sizing pass (committed,    1,604         +63.7 ps      +49.5 ps
-run 11)
+SLVT buffers and the sizing pass (run 11)       1,604         +63.7 ps      +49.5 ps
+The same, with the SDC read again on the        1,605         +63.7 ps      +73.8 ps
+stages' parasitics (committed, run 13)
 ==============================================  ============  ============  =============
 
 With the M5 estimate the tree builder spread the registers' latencies from
@@ -425,7 +433,11 @@ After global routing the worst paths of the committed tree are the
 the block, hold at FF needs two or three buffers on each of them, which cost
 about 30 ps each at SS, and the reference register (a lane register behind
 its clock gate) shares only the clock port with them, so the derates act on
-both latencies. That is the open global-route gate.
+both latencies. That was the open global-route gate of run 12. Global
+routing repaired hold there against a reference register picked without wires,
+which arrived early, and added 260 hold buffers on those paths. Once the stage
+reads the SDC again on its own parasitics (section Stage gates), it adds 30
+and the gate reads +73.8 ps (run 13).
 
 Hold repair and its trim
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -389,12 +389,14 @@ the macro, level with the pin, before the tree is built. In run 6 placement had
 left the gates by their enable logic, and the wire from gate to pin alone took
 154 ps, with 350 ps of slew, so the SRAMs were clocked late and the tree
 delayed every register to match. Buffers are ``BUFx4``, ``BUFx8`` and
-``BUFx12`` in LVT, with ``BUFx12`` at the root. The tree's wires are estimated
+``BUFx12`` in SLVT, with ``BUFx12`` at the root. The tree's wires are estimated
 with the fitted per-layer values (about 46 ohm/um for clock wires), like every
 other net.
 ``ring_clk`` has its own small tree of about 100 sinks. After the tree, the
-SDC is read again, so that the port budgets count from the built tree's mean
-arrival, and setup and hold are repaired with both the slow and the fast
+SDC is read again once the placement parasitics are in place, so that the port
+budgets count from the register nearest the built tree's mean arrival, picked
+with wires as sign-off picks it; global routing and the routed ECO read it again
+on their own parasitics in the same way. Setup and hold are repaired with both the slow and the fast
 corner loaded. The ``md_`` slice registers sit on the ungated tree, close to
 the mean arrival, which keeps them within the port-skew window of 5% of the
 period.
