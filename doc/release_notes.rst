@@ -1,5 +1,63 @@
-bipred_search release 1.0
+bipred_search release 1.1
 ==========================
+
+Release 1.1 is commit 6a9caf3, tagged ``v1.1``. Its figures all come from
+one release run: run 14 (record "Run 14: release run"), ``make signoff`` in
+a clean checkout of 6a9caf3 beside the locked limits, into an empty build
+folder. Its sign-off: SIGNOFF PASS, 29 checks passed (lock and rebuilt among them); frozen, antenna, levels, faults and record not applicable.
+
+Changes since release 1.0
+-------------------------
+
+- The stages that repair after the clock tree (tree, global routing, ECO)
+  pick the port budgets' reference register on their own parasitics, as
+  sign-off and the stage reports do: the loader reads the SDC without the
+  tree, and the stage reads it again once the clocks are propagated and the
+  parasitics are in place. Global routing then adds 30 hold buffers instead
+  of 260, and its gate is met (record "Run 13: the budgets' reference
+  register picked on each stage's parasitics").
+- The views are those of the new database.
+
+Figures of the release
+----------------------
+
+================================  ===================  =======================================
+Target                            Limit                Release 1.1 (run 14)
+================================  ===================  =======================================
+Setup, sign-off                   0 at every corner    +61.4 ps at SS, +144.3 ps at TT,
+                                                       +181.7 ps at FF
+Hold, sign-off                    0 at every corner    +26.6 ps at SS, +15.8 ps at TT,
+                                                       +10.0 ps at FF
+Slew and capacitance              Liberty and SDC      no pin over at SS, TT or FF
+Synthesis gate                    +188.6 ps            +194.6 ps, met
+Global placement gate             +113.2 ps            +130.0 ps, met
+Clock tree gate                   +56.6 ps             +63.7 ps, met
+Global route (6%)                 +56.6 ps             +73.8 ps, met
+Routed gate                       0                    +59.9 ps routed, +61.4 ps final, met
+RC total capacitance              5%                   +0.58%, met
+RC nets over 20 um within 15%     90%                  64.7%, not met
+RC WNS, estimate to extracted     25 ps                13.9 ps, met
+Cells                                                  84,618 synthesized, 89,307 routed
+SLVT share                        25%                  7.3% routed
+Power on the workload                                  104.4 mW
+IR drop                           2%                   1.41%
+``lane_cycles_per_candidate``     17.0                 16.58
+``turn_cycles``                   13                   12
+================================  ===================  =======================================
+
+Open in this release
+--------------------
+
+- The long-net RC figure (64.7% against 90%), which one value per layer
+  does not reach on this block.
+- The timing model check: the view's clock pin is a lumped 18.5 fF, which
+  the budgets' BUFx2 drives 12.8 ps slower at SS than the block's port net,
+  so the clk port groups read 11 to 16 ps apart (tolerance 10 ps).
+- About 89,000 cells against the planned 50,000.
+- ``signoff run --release``, which is not run while items are open.
+
+Release 1.0
+===========
 
 Release 1.0 is commit 8c05eee, tagged ``v1.0``. Its figures all come from
 one release run: run 12 (record "Run 12: release run"), ``make signoff`` in a clean

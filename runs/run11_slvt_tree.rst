@@ -182,6 +182,8 @@ copy of the view with the clock pin at 1.5 fF turned the offset round
 
 What would remove it is a clock buffer at the pin, so that the port's net
 is a short stub, but the trial above with one left hold short. Until then a
-top that drives ``clk`` with a weak buffer should read the block's hold on
-the ``clk`` groups 13 ps (SS) worse than the view gives. The check stays
-failing and listed.
+top that drives ``clk`` with a weak buffer should take the setup slack that
+the view gives on the ``clk`` groups 13 ps (SS) worse, since the view reads
+setup better and hold worse than the block there. (Corrected in the record
+of run 13: this sentence first said it the other way round, for hold.) The
+check stays failing and listed.

@@ -88,8 +88,10 @@ request bits 92 to 72. Run 9 sweeps them.
 RC correlation
 --------------
 
-``make check-rc`` on run 8's routed database with the run-6 fit:
-RC_FIGURES.
+``make check-rc`` on run 8's routed database with the run-6 fit: total
+capacitance +7.06% (limit 5%), 70.0% of the nets over 20 um within 15%
+(limit 90%) and a WNS gap of 1.3 ps, the figures of run 7 (the run 8 rows of
+``runs/runs.csv``).
 
 ``make rc-fit`` on the same database, then ``flow/rc_fit.py``'s functions on
 its table (91,689 nets, 6,487 over 20 um):

@@ -71,3 +71,14 @@ run12,cts,63.7,0.0,26.5,,,10470.2,8c05eee,"1604 hold buffers (11 trimmed), as ru
 run12,grt,49.5,0.0,27.7,0.00%,,10492.7,8c05eee,"260 hold buffers (15 trimmed); gate +56.6 missed on md_req_data pin registers"
 run12,route,41.9,0.0,26.5,,0,10492.7,8c05eee,"gate 0 met; ECO added 28 hold buffers"
 run12,final,39.3,0.0,26.7,,0,10494.9,8c05eee,"89550 cells, SLVT 7.3%; SIGNOFF PASS (29 checks, lock and rebuilt among them); setup +39.3 ps at SS, hold +9.8 ps at FF; check-rc +0.55%, 64.8%, 11.9 ps; final netlist equal to run 11's"
+run13,cts,63.7,0.0,26.5,,,10470.3,60625d2,"stages after the tree read the SDC again on their own parasitics; from run 12's stitched database; 1605 hold buffers (11 trimmed); gate +56.6 met"
+run13,grt,73.8,0.0,27.7,0.00%,,10476.0,60625d2,"30 hold buffers (14 trimmed) instead of 260; gate +56.6 met; worst u_lane[1].residual[25]"
+run13,route,59.9,0.0,26.2,,0,10476.0,60625d2,"gate 0 met; ECO added 13 hold buffers and 2 slew buffers"
+run13,final,61.4,0.0,26.6,,0,10477.1,60625d2,"89307 cells, SLVT 7.3%; views committed in 6a9caf3; signoff run without --record: 28 passed, record failed on the new setup slack (+61.4 ps against the recorded +39.3)"
+run14,synth,194.6,0.0,-8.7,,,9759.0,6a9caf3,"release run 1.1: make signoff in a clean checkout beside the locked limits; gate +188.6 met"
+run14,gplace,130.0,0.0,11.6,,,10413.7,6a9caf3,"gate +113.2 met"
+run14,dplace,125.3,0.0,12.4,,,10419.7,6a9caf3,"gate +113.2 met"
+run14,cts,63.7,0.0,26.5,,,10470.3,6a9caf3,"1605 hold buffers (11 trimmed), as run 13; gate +56.6 met"
+run14,grt,73.8,0.0,27.7,0.00%,,10476.0,6a9caf3,"30 hold buffers (14 trimmed); gate +56.6 met"
+run14,route,59.9,0.0,26.2,,0,10476.0,6a9caf3,"gate 0 met; ECO added 13 hold buffers and 2 slew buffers"
+run14,final,61.4,0.0,26.6,,0,10477.1,6a9caf3,"89307 cells, SLVT 7.3%; SIGNOFF PASS (29 checks, lock and rebuilt among them); setup +61.4 ps at SS, hold +10.0 ps at FF; check-rc +0.58%, 64.7%, 13.9 ps; final netlist equal to run 13's"

@@ -18,61 +18,60 @@ vias and the cell outlines hidden: the power straps on M5 to M9, the M4 to
 M7 signal wiring of the lanes along the spine and of the SRAM banks along
 the north and south edges. It is written by `scripts/layout_picture.py`
 from the DEF of the ECO database, the final one before fill (the command
-is in `runs/run12_release.rst`).
+is in `runs/run14_release.rst`).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 8c05eee, tagged `v1.0`; its notes are
-`doc/release_notes.rst`. Its figures come from run 12
-(`runs/run12_release.rst`): `make signoff` in a clean checkout of
-8c05eee beside the locked limits, into an empty build folder, in one
+Release 1.1 is commit 6a9caf3, tagged `v1.1`; its notes are
+`doc/release_notes.rst`. Its figures come from run 14
+(`runs/run14_release.rst`): `make signoff` in a clean checkout of
+6a9caf3 beside the locked limits, into an empty build folder, in one
 command: every stage to GDS, the gate reports, the hand-off views, the whole
 `signoff run --record` and our own checks. The verdict: SIGNOFF PASS, 29 checks passed (lock and rebuilt among them); frozen, antenna, levels, faults and record not applicable. Later commits change
 only documents, run records and the project's own rows in `signoff/pending`.
 
-`signoff run --release` was not run, because three of the project's own
+`signoff run --release` was not run, because two of the project's own
 targets are open (listed below and in `signoff/pending` under the key
 `flow`, which the sign-off command leaves to the project).
 
-An earlier candidate, dbffc43, took its figures from run 9, whose sign-off
-was repeated on its build folder after its views were committed; it had no
-single release run, and the tag that its README named is not in this
-repository. The release changes, against it, the clock tree to SLVT
-buffers with a sizing pass after the tree's hold repair, reads the stage
-gates with the port budgets' reference register picked as sign-off picks it,
-and commits the views of the new tree (`runs/run11_slvt_tree.rst`).
+The release changes, against release 1.0 (8c05eee, tagged `v1.0`, run 12),
+only the way the stages after the clock tree read the constraints: they pick
+the port budgets' reference register on their own parasitics, as sign-off
+does, which meets the global-route gate (`runs/run13_reference_register.rst`),
+and the views that follow from it. An earlier candidate, dbffc43, took its
+figures from run 9 and had no single release run.
 
 ## Targets and results
 
-| Target | Limit | Run 12 (release 1.0, 8c05eee) | Run 9 (candidate dbffc43) |
+| Target | Limit | Run 14 (release 1.1, 6a9caf3) | Run 12 (release 1.0, 8c05eee) |
 |---|---|---|---|
-| Clock, setup | 943 ps at SS, extracted, 5% OCV | +39.3 ps at SS (sign-off), +123.3 ps at TT, +165.8 ps at FF | +22.6 ps at SS, +104.3 ps at TT, +148.7 ps at FF |
-| Hold | 0 at every corner | +26.7 ps at SS, +15.9 ps at TT, +9.8 ps at FF | +26.7 ps at SS, +16.1 ps at TT, +10.0 ps at FF |
+| Clock, setup | 943 ps at SS, extracted, 5% OCV | +61.4 ps at SS (sign-off), +144.3 ps at TT, +181.7 ps at FF | +39.3 ps at SS, +123.3 ps at TT, +165.8 ps at FF |
+| Hold | 0 at every corner | +26.6 ps at SS, +15.8 ps at TT, +10.0 ps at FF | +26.7 ps at SS, +15.9 ps at TT, +9.8 ps at FF |
 | Synthesis gate | +188.6 ps (20%) | +194.6 ps, met | +194.6 ps, met |
 | Global placement gate | +113.2 ps (12%) | +130.0 ps, met (+125.3 ps after detailed placement) | +130.0 ps, met |
-| Clock tree gate | +56.6 ps (6%) | +63.7 ps, met | +35.4 ps, not met (+32.4 ps with the corrected report, run 10) |
-| Global route (6%) | +56.6 ps | +49.5 ps, **not met**, no overflow | +46.0 ps, not met (+25.4 ps with the corrected report, run 10) |
-| Routed gate | 0, extracted, OCV | +41.9 ps routed, +39.3 ps final; +39.3 ps in sign-off; met | +49.8 ps routed, +48.5 ps final in the earlier report; +22.6 ps in sign-off |
-| RC: total capacitance | within 5% | +0.55%, met | +0.31%, met |
-| RC: nets over 20 um within 15% | at least 90% | 64.8%, **not met** | 65.1%, **not met** |
-| RC: WNS estimate to extracted | within 25 ps | 11.9 ps, met | 3.8 ps, met |
+| Clock tree gate | +56.6 ps (6%) | +63.7 ps, met | +63.7 ps, met |
+| Global route (6%) | +56.6 ps | +73.8 ps, met, no overflow | +49.5 ps, not met |
+| Routed gate | 0, extracted, OCV | +59.9 ps routed, +61.4 ps final; +61.4 ps in sign-off; met | +41.9 ps routed, +39.3 ps final |
+| RC: total capacitance | within 5% | +0.58%, met | +0.55%, met |
+| RC: nets over 20 um within 15% | at least 90% | 64.7%, **not met** | 64.8%, **not met** |
+| RC: WNS estimate to extracted | within 25 ps | 13.9 ps, met | 11.9 ps, met |
 | `lane_cycles_per_candidate` | at most 17.0 | 16.58 | 16.58 |
 | `turn_cycles` | at most 13 | 12 | 12 |
-| Cells | synthesis at most 100,000 | 84,618 synthesized, 89,550 routed (fill, decap and taps aside) | 84,618 synthesized, 90,026 routed |
-| SLVT share | at most 25% | 0.5% synthesized, 7.3% routed | 0.5% synthesized, 5.7% routed |
+| Cells | synthesis at most 100,000 | 84,618 synthesized, 89,307 routed (fill, decap and taps aside) | 84,618 synthesized, 89,550 routed |
+| SLVT share | at most 25% | 0.5% synthesized, 7.3% routed | 0.5% synthesized, 7.3% routed |
 | Outline and utilization | 4:3, 52% at RTL freeze | die 215.784 x 162.000 um (goal met); 52.0% at the floorplan (`check-utilization`) | the same |
-| Slew and capacitance | Liberty and SDC limits | no pin over at SS, TT or FF in either mode (worst 0.287 ns against 0.32 ns) | no pin over |
-| Static IR drop | 2% per rail | 1.41%, ir passes | ir passes |
-| Power on the workload | | 104.4 mW | 102.4 mW |
+| Slew and capacitance | Liberty and SDC limits | no pin over at SS, TT or FF in either mode (worst 0.277 ns against 0.32 ns) | no pin over |
+| Static IR drop | 2% per rail | 1.41%, ir passes | 1.41% |
+| Power on the workload | | 104.4 mW | 104.4 mW |
 | Routing, DRC, LVS | no marker | pass | pass |
 
-The release column comes from run 12's `flow/stage_report.tcl` gates, its
+The release column comes from run 14's `flow/stage_report.tcl` gates, its
 whole `signoff run` and `make check-rc` on its routed database. The stage
-reports now read the SDC a second time once the stage's parasitics are in
-place, so that the port budgets count from the register that sign-off picks;
-on run 12 the final report and sign-off agree on the worst path
-(+39.3 ps on `u_request_slice.pin_data[44]`). The figures in brackets in the run 9 column were read with
-that report on run 10's databases, which equal run 9's.
+reports and, from release 1.1, the stages that repair after the tree read
+the SDC a second time once the stage's parasitics are in place, so that the
+port budgets count from the register that sign-off picks. On run 14 the
+final report and sign-off agree on the worst path (+61.4 ps on
+`u_lane[2].residual[61]`).
 
 ## RTL freeze
 
@@ -130,16 +129,17 @@ numpy (for the RC fit). `build/` is where every result goes.
 
 ## What is closed and what is open
 
-Closed, on run 12 (the release run at 8c05eee):
+Closed, on run 14 (the release run at 6a9caf3):
 - Every check of the sign-off command: timing at every corner in both modes
   on the extracted final database, slew and capacitance, equivalence with
   the RTL (rtl) and the synthesized netlist (equiv), gatesim, bench,
   coverage, mutants, drc, lvs, routing, clocks, crossings, IR drop, power,
   grid, macros, placement, sdc, constrained, exceptions, size, goals (die
   area included), rebuilt views and the locked limits (lock).
-- The synthesis, placement, tree and routed gates.
+- All four stage gates of the requirements at SS in the functional mode:
+  synthesis, placement, the tree and global routing, and the routed gate.
 - RC correlation: total capacitance and the WNS figure.
-- The ECO stage runs unattended inside `make` (28 hold buffers on run 12, routed clean).
+- The ECO stage runs unattended inside `make` (13 hold buffers and 2 slew buffers on run 14, routed clean).
 - Our final stage report and sign-off agree on the worst setup path at SS.
 - Our own checks on the release's final database and views: scan shift,
   capture and unload on all eight chains, the four-state reset, utilization
@@ -148,41 +148,34 @@ Closed, on run 12 (the release run at 8c05eee):
   copies abutted); every bad case fails as expected.
 - The flow hand-over: `doc/flow.rst`, the technology settings split from the
   block's own, and the satd_lane reuse trial (`runs/reuse_satd_lane.rst`).
-- `.ci/run` passed from a clean clone with an empty HOME at e950ecc in about
-  1.5 hours. Since then the commits changed the tree stage, the stage
-  report, the Makefile's `signoff` and `own-checks` targets, views and
-  documents; the stages and reports that `make ci` runs (through scan
-  stitching, and the gates of synthesis and placement) read the same
-  scripts as then.
+- `.ci/run` passed from a clean clone with an empty HOME at ccfa9ba (release
+  1.0's records) in 88 minutes. Since then the commits changed the stages
+  after the tree, views and documents; the stages and reports that `make ci`
+  runs (through scan stitching, and the gates of synthesis and placement)
+  read the same scripts as then.
 
 Open (also in `signoff/pending` under the key `flow`):
-- The 6% gate at global routing: +49.5 ps against +56.6 ps, on the `md_req_data` pin
-  registers. Their input budget leaves some 300 ps inside the block, hold at
-  FF needs two or three buffers on each of them (about 30 ps each at SS),
-  and the reference register of the port budgets, a lane register behind
-  its clock gate, shares only the clock port with them. Run 7's tree plan,
-  run 9's hold trim and margins, a clock-port buffer, and the SLVT tree with
-  the sizing pass each missed it (records of runs 8, 9 and 11).
 - The timing model check (`check-timing-model`): the `load_`, `md_` and
-  test port groups of a one-cell top read 12 to 17 ps from the block
-  (tolerance 10 ps), setup better and hold worse at the top; `ring_` ports
-  agree within 5 ps. The cause is established (record of run 11, section
-  The timing model's offset): the view's clock pin is a lumped 18.5 fF,
-  which the budgets' BUFx2 drives 12.8 ps slower at SS than the block's
-  port net, where the wire's resistance shields its capacitance. A top that
-  drives `clk` with a weak buffer should read hold on those groups 13 ps
-  worse than the view gives. Its bad case fails as expected.
-- RC correlation, long nets: 64.8% of 6,434 nets within 15% against 90%. One
+  test port groups of a one-cell top read 11 to 16 ps from the block at SS
+  and 12 ps at FF (tolerance 10 ps), setup better and hold worse at the
+  top; `ring_` ports agree within 5 ps. The cause is established (record
+  of run 11, section The timing model's offset): the view's clock pin is a
+  lumped 18.5 fF, which the budgets' BUFx2 drives 12.8 ps slower at SS than
+  the block's port net, where the wire's resistance shields its
+  capacitance. A top that drives `clk` with the budgets' BUFx2 reads setup
+  on those groups up to 16 ps better than the block does, which is the
+  unsafe side, and hold 11 to 16 ps worse; a top should keep that much
+  margin on the `load_` and `md_` ports until the view is mended. A clock buffer
+  at the pin would take the wire off the pin; tried on run 10's tree (trial
+  F) it cost 581 more hold buffers and left hold short, before the stages
+  picked the reference register on their parasitics. Its bad case fails as
+  expected.
+- RC correlation, long nets: 64.7% of 6,444 nets within 15% against 90%. One
   value per layer reaches at most 76.5% on this block (record of run 8,
-  section RC correlation), because coupling varies along the nets.
-- The flow's own stages (`flow/cts.tcl`, `flow/grt.tcl`, `flow/eco.tcl`)
-  read the SDC before they estimate or read their parasitics, so their
-  repair counts the port budgets from another reference register than the
-  one sign-off and the stage reports pick. A trial of the change in the
-  global-route stage alone, from run 11's tree database, inserted 31 hold
-  buffers instead of 260 and read +73.8 ps after global routing, which
-  would meet that gate (record of run 11); it is not in the released flow.
-- Size: about 90,000 cells against the planned 50,000, at three lanes.
+  section RC correlation), because coupling varies along the nets; the
+  least-squares fit of run 6, the fit with the total held of run 8 and a
+  fit to the detailed route's own lengths each fall short.
+- Size: about 89,000 cells against the planned 50,000, at three lanes.
 - `signoff run --release`, not run while items are open.
 
 Known weaknesses of our own checks:
