@@ -123,7 +123,21 @@ hold buffers in tree database  1,594           1,490
 cells after global routing     89,292          89,208
 =============================  ==============  ==============
 
-Unlike trial F, hold was met at both stages and both gates pass. The trial
-was not routed, so its effect on the timing model check, its reason, is
-not measured; a buffer at the pin changes the netlist and the views, so it
-needs a run of its own and a new release run.
+Unlike trial F, hold was met at both stages and both gates pass. After run
+14 had ended, the trial went on through detailed routing and the ECO at 12
+threads (the ECO read +68.2 ps setup and +7.2 ps hold on its extraction
+before repair, and added 15 hold buffers), and ``make check-timing-model``
+ran with ``VIEWS_DB`` at its ``5_3_eco.odb`` (fill and finishing not run):
+
+- the block at SS: setup +68.8 ps, hold +26.6 ps; at FF: setup +179.6 ps,
+  hold +10.0 ps;
+- every group of the one-cell top within tolerance at both corners: at SS
+  ``load_`` +0.9 / +4.3 ps (setup / hold, top against block), ``md_``
+  requests +0.9 / +1.1, results +0.9 / +1.3, ``ring_`` +1.0 / +3.1, test
+  pins +0.9 / +2.0; at FF all within 1.1 ps by group; the largest port
+  difference is 6.4 ps (``load_data[43]`` hold at SS).
+
+With the port's net a short stub, the view's lumped clock pin no longer
+misleads the top, which confirms the cause. The trial's database was not
+taken through ``signoff run``, and the buffer is not in release 1.1: it
+changes the netlist and the views, so it needs a release run of its own.

@@ -166,9 +166,12 @@ Open (also in `signoff/pending` under the key `flow`):
   on those groups up to 16 ps better than the block does, which is the
   unsafe side, and hold 11 to 16 ps worse; a top should keep that much
   margin on the `load_` and `md_` ports until the view is mended. A clock buffer
-  at the pin would take the wire off the pin; tried on run 10's tree (trial
-  F) it cost 581 more hold buffers and left hold short, before the stages
-  picked the reference register on their parasitics. Its bad case fails as
+  at the pin takes the wire off the pin: tried on run 10's tree (trial F)
+  it cost 581 more hold buffers and left hold short, but with the stages of
+  release 1.1 (trial H, record of run 13) it met the tree and global-route
+  gates, and on its routed ECO database every group of the check agreed
+  within tolerance (largest port difference 6.4 ps). That trial has not
+  been through sign-off and is not in the release. Its bad case fails as
   expected.
 - RC correlation, long nets: 64.7% of 6,444 nets within 15% against 90%. One
   value per layer reaches at most 76.5% on this block (record of run 8,
