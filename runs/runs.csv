@@ -82,3 +82,6 @@ run14,cts,63.7,0.0,26.5,,,10470.3,6a9caf3,"1605 hold buffers (11 trimmed), as ru
 run14,grt,73.8,0.0,27.7,0.00%,,10476.0,6a9caf3,"30 hold buffers (14 trimmed); gate +56.6 met"
 run14,route,59.9,0.0,26.2,,0,10476.0,6a9caf3,"gate 0 met; ECO added 13 hold buffers and 2 slew buffers"
 run14,final,61.4,0.0,26.6,,0,10477.1,6a9caf3,"89307 cells, SLVT 7.3%; SIGNOFF PASS (29 checks, lock and rebuilt among them); setup +61.4 ps at SS, hold +10.0 ps at FF; check-rc +0.58%, 64.7%, 13.9 ps; final netlist equal to run 13's"
+trialH,cts,65.2,0.0,26.5,,,10462.2,6a9caf3,"trial, not in the release: a BUFx12 SLVT at the clk pin after the tree, from run 13's stitched database at 3 threads; 1490 hold buffers in the tree database; gate +56.6 met"
+trialH,grt,71.3,0.0,27.3,,,10469.6,6a9caf3,"trial; gate +56.6 met"
+trialH,eco,68.2,,7.2,,,,6a9caf3,"trial; ECO's own reading on extraction before repair (both corners), 15 hold buffers added; check-timing-model on its 5_3_eco.odb views passed at SS and FF (largest port difference 6.4 ps); no signoff run"
