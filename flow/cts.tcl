@@ -46,6 +46,26 @@ clock_tree_synthesis \
 
 repair_clock_nets
 
+# A clock buffer at the clk pin
+# Without it the port's net runs from the pin on the south edge to the tree's first buffers,
+# and the block's timing view, which lumps that net into an 18.5 fF clk pin, was read 11 to
+# 16 ps apart from the block at SS and FF by our timing-model check (release run of 1.1): the
+# port budgets' BUFx2 drives the lumped pin slower than the RC-shielded net. With a BUFx12 at
+# the pin the port's net is a short stub. On run 13's stitched database (trial H, record of
+# run 13) this met the tree and global-route gates (+65.2, +71.3 ps), took 1,490 hold buffers
+# at the tree against 1,594, and its routed views passed the check within 6.4 ps. The location
+# is the pin's, held 1 um inside the core.
+set bterm [$block findBTerm clk]
+set box [$bterm getBBox]
+set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+set core [$block getCoreArea]
+set x [expr {min(max($pin_x, [$core xMin] / double($dbu) + 1.0), [$core xMax] / double($dbu) - 2.0)}]
+set y [expr {min(max($pin_y, [$core yMin] / double($dbu) + 1.0), [$core yMax] / double($dbu) - 2.0)}]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net clk -location [list $x $y] \
+    -buffer_name clk_pin_buffer -net_name clk_pin_buffered
+puts "clock pin buffer: pin at $pin_x $pin_y, buffer at $x $y"
+
 # Legal tree
 detailed_placement
 
