@@ -168,7 +168,8 @@ scan input ties        ``TIELOx1_ASAP7_75t_L``, one net for every SI until stitc
 clock gates            ``ICGx1_ASAP7_75t_L`` in the RTL, ``ICGx3_ASAP7_75t_L`` for     ``rtl/clock_gate.sv``, ``flow/cts.tcl``
                        the twelve SRAM gates, which drive their macro's clock pin
 clock tree             root ``BUFx12_ASAP7_75t_SL``, buffers ``BUFx4``, ``BUFx8`` and  ``flow/cts.tcl``
-                       ``BUFx12`` in SLVT
+                       ``BUFx12`` in SLVT, and a ``BUFx12_ASAP7_75t_SL`` at the
+                       ``clk`` pin
 port buffers           ``BUFx2_ASAP7_75t_L`` on every input and output                 ``flow/gplace.tcl``
 hold buffers           none named. ``repair_timing -hold`` picks a free buffer; in     ``flow/cts.tcl``, ``flow/grt.tcl``,
                        run 6's clock tree stage it inserted 2,120 hold buffers, all    ``flow/eco.tcl``
@@ -418,7 +419,9 @@ sizing pass                                     left at
                                                 -6.5 ps)
 SLVT buffers and the sizing pass (run 11)       1,604         +63.7 ps      +49.5 ps
 The same, with the SDC read again on the        1,605         +63.7 ps      +73.8 ps
-stages' parasitics (committed, run 13)
+stages' parasitics (run 13, release 1.1)
+The same, with a BUFx12 at the clock pin        691           +65.2 ps      +71.3 ps
+(committed, run 15)
 ==============================================  ============  ============  =============
 
 With the M5 estimate the tree builder spread the registers' latencies from
@@ -426,7 +429,24 @@ With the M5 estimate the tree builder spread the registers' latencies from
 the registers in one tree whose gated branches then came late by the gates'
 own subtrees; hold repair could mend neither. A buffer at the clock pin took
 the port's long wire off the pin but added 581 hold buffers and left hold
-at SS short on ``md_res_ready``. All three were left out.
+at SS short on ``md_res_ready``. All three were left out at the time.
+
+The buffer at the clock pin came back once the stages picked the port
+budgets' reference register on their own parasitics. The block's timing view
+lumps the port's net into an 18.5 fF ``clk`` pin, which the budgets' BUFx2
+drives 12.8 ps slower at SS than the block's own net, where the wire's
+resistance shields its capacitance (record of run 11, section The timing
+model's offset); our timing-model check read the clock port groups 11 to
+16 ps apart in the release run of 1.1. With a ``BUFx12`` in SLVT at the pin,
+held 1 um inside the core, the port's net is a short stub. Trial H (record
+of run 13) and run 15 (record of run 15) each inserted 691 hold buffers in
+the tree's first hold pass and none in the last, against 1,597 and 8 in run
+14 without the buffer, with the same gate figures: +65.2 ps after the tree,
++71.3 ps after global routing (54 hold buffers there, against 30), and
++68.8 ps final. Why the earlier trial went the other way was not
+established; it picked the port budgets' reference register before any
+wires, and that register sets the clock arrival from which every port
+budget counts, and with it the hold that the repair sees on the port paths.
 
 After global routing the worst paths of the committed tree are the
 ``md_req_data`` pin registers: their input budget leaves some 300 ps inside

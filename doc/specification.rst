@@ -389,7 +389,10 @@ the macro, level with the pin, before the tree is built. In run 6 placement had
 left the gates by their enable logic, and the wire from gate to pin alone took
 154 ps, with 350 ps of slew, so the SRAMs were clocked late and the tree
 delayed every register to match. Buffers are ``BUFx4``, ``BUFx8`` and
-``BUFx12`` in SLVT, with ``BUFx12`` at the root. The tree's wires are estimated
+``BUFx12`` in SLVT, with ``BUFx12`` at the root. A ``BUFx12`` in SLVT
+(``clk_pin_buffer``) sits at the ``clk`` pin, so that the port's net is a short
+stub and the block's timing view, which lumps that net into the clock pin's
+capacitance, is timed at the top as the block times itself. The tree's wires are estimated
 with the fitted per-layer values (about 46 ohm/um for clock wires), like every
 other net.
 ``ring_clk`` has its own small tree of about 100 sinks. After the tree, the
