@@ -85,3 +85,7 @@ run14,final,61.4,0.0,26.6,,0,10477.1,6a9caf3,"89307 cells, SLVT 7.3%; SIGNOFF PA
 trialH,cts,65.2,0.0,26.5,,,10462.2,6a9caf3,"trial, not in the release: a BUFx12 SLVT at the clk pin after the tree, from run 13's stitched database at 3 threads; 1490 hold buffers in the tree database; gate +56.6 met"
 trialH,grt,71.3,0.0,27.3,,,10469.6,6a9caf3,"trial; gate +56.6 met"
 trialH,eco,68.2,,7.2,,,,6a9caf3,"trial; ECO's own reading on extraction before repair (both corners), 15 hold buffers added; check-timing-model on its 5_3_eco.odb views passed at SS and FF (largest port difference 6.4 ps); no signoff run"
+run15,cts,65.2,0.0,26.5,,,10462.2,5c86507,"a BUFx12 SLVT at the clk pin; seeded from run 14 up to scan stitching; 1490 hold buffers in the tree database (run 14: 1594); gate +56.6 met"
+run15,grt,71.3,0.0,27.3,0.00%,,10469.6,5c86507,"54 hold buffers (9 trimmed); gate +56.6 met"
+run15,route,68.2,0.0,26.6,,0,10469.6,5c86507,"gate 0 met; ECO added 15 hold buffers and 2 slew buffers"
+run15,final,68.8,0.0,26.6,,0,10470.8,5c86507,"89225 cells, SLVT 7.3%; check-timing-model passed at SS and FF (largest port difference 6.4 ps); signoff run without --record at 2421d26: SIGNOFF PASS (30 checks); views committed in 2421d26"
