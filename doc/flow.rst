@@ -420,7 +420,7 @@ sizing pass                                     left at
 SLVT buffers and the sizing pass (run 11)       1,604         +63.7 ps      +49.5 ps
 The same, with the SDC read again on the        1,605         +63.7 ps      +73.8 ps
 stages' parasitics (run 13, release 1.1)
-The same, with a BUFx12 at the clock pin        691           +65.2 ps      +71.3 ps
+The same, with a BUFx12 at the clock pin        1,490         +65.2 ps      +71.3 ps
 (committed, run 15)
 ==============================================  ============  ============  =============
 
@@ -439,9 +439,11 @@ resistance shields its capacitance (record of run 11, section The timing
 model's offset); our timing-model check read the clock port groups 11 to
 16 ps apart in the release run of 1.1. With a ``BUFx12`` in SLVT at the pin,
 held 1 um inside the core, the port's net is a short stub. Trial H (record
-of run 13) and run 15 (record of run 15) each inserted 691 hold buffers in
-the tree's first hold pass and none in the last, against 1,597 and 8 in run
-14 without the buffer, with the same gate figures: +65.2 ps after the tree,
+of run 13) and run 15 (record of run 15) each left 1,490 hold buffers in the
+tree's database, against 1,594 in run 14's without the buffer (counted as
+the ``hold*`` instances of ``4_1_cts.odb``; the log of run 15's hold pass
+reports 691 inserted, where run 14's log and database agree, and that
+difference was not looked into), with the same gate figures: +65.2 ps after the tree,
 +71.3 ps after global routing (54 hold buffers there, against 30), and
 +68.8 ps final. Why the earlier trial went the other way was not
 established; it picked the port budgets' reference register before any
