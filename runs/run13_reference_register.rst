@@ -140,4 +140,6 @@ ran with ``VIEWS_DB`` at its ``5_3_eco.odb`` (fill and finishing not run):
 With the port's net a short stub, the view's lumped clock pin no longer
 misleads the top, which confirms the cause. The trial's database was not
 taken through ``signoff run``, and the buffer is not in release 1.1: it
-changes the netlist and the views, so it needs a release run of its own.
+changes the netlist and the views, so it needs a release run of its own. It
+went into the flow after release 1.1 (record "Run 15: a clock buffer at the
+clk pin").

@@ -89,3 +89,10 @@ run15,cts,65.2,0.0,26.5,,,10462.2,5c86507,"a BUFx12 SLVT at the clk pin; seeded 
 run15,grt,71.3,0.0,27.3,0.00%,,10469.6,5c86507,"54 hold buffers (9 trimmed); gate +56.6 met"
 run15,route,68.2,0.0,26.6,,0,10469.6,5c86507,"gate 0 met; ECO added 15 hold buffers and 2 slew buffers"
 run15,final,68.8,0.0,26.6,,0,10470.8,5c86507,"89225 cells, SLVT 7.3%; check-timing-model passed at SS and FF (largest port difference 6.4 ps); signoff run without --record at 2421d26: SIGNOFF PASS (30 checks); views committed in 2421d26"
+run16,synth,194.6,0.0,-8.7,,,9759.0,2421d26,"release run 1.2: make signoff in a clean checkout beside the locked limits; gate +188.6 met"
+run16,gplace,130.0,0.0,11.6,,,10413.7,2421d26,"gate +113.2 met"
+run16,dplace,125.3,0.0,12.4,,,10419.7,2421d26,"gate +113.2 met"
+run16,cts,65.2,0.0,26.5,,,10462.2,2421d26,"clock buffer at the clk pin; 1490 hold buffers in the tree database, as run 15; gate +56.6 met"
+run16,grt,71.3,0.0,27.3,0.00%,,10469.6,2421d26,"54 hold buffers (9 trimmed); gate +56.6 met"
+run16,route,68.2,0.0,26.6,,0,10469.6,2421d26,"gate 0 met; ECO added 15 hold buffers and 2 slew buffers"
+run16,final,68.8,0.0,26.6,,0,10470.8,2421d26,"89225 cells, SLVT 7.3%; SIGNOFF PASS (29 checks, lock and rebuilt among them); setup +68.8 ps at SS, hold +10.0 ps at FF; check-rc +0.46%, 65.0%, 3.1 ps; check-timing-model passed (largest port difference 6.4 ps); final netlist equal to run 15's"
