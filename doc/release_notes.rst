@@ -1,5 +1,64 @@
-bipred_search release 1.1
+bipred_search release 1.2
 ==========================
+
+Release 1.2 is commit 2421d26, tagged ``v1.2``. Its figures all come from
+one release run: run 16 (record "Run 16: release run"), ``make signoff`` in
+a clean checkout of 2421d26 beside the locked limits, into an empty build
+folder. Its sign-off: SIGNOFF PASS, 29 checks passed (lock and rebuilt
+among them); frozen, antenna, levels, faults and record not applicable.
+
+Changes since release 1.1
+-------------------------
+
+- The clock tree stage puts a ``BUFx12_ASAP7_75t_SL`` at the ``clk`` pin
+  once the tree is built, so that the port's net is a short stub. The
+  block's timing view lumped the long port net into an 18.5 fF clock pin,
+  which the port budgets' BUFx2 drives slower than the block's own
+  RC-shielded net, and our timing-model check read the clock port groups up
+  to 16.2 ps apart in release 1.1 (tolerance 10 ps). It now passes at SS and
+  FF, the largest port difference 6.4 ps (record "Run 15: a clock buffer at
+  the clk pin"). The tree's database holds 1,490 hold buffers instead of
+  1,594.
+- The views are those of the new database.
+
+Figures of the release
+----------------------
+
+================================  ===================  =======================================
+Target                            Limit                Release 1.2 (run 16)
+================================  ===================  =======================================
+Setup, sign-off                   0 at every corner    +68.8 ps at SS, +140.9 ps at TT,
+                                                       +179.6 ps at FF
+Hold, sign-off                    0 at every corner    +26.6 ps at SS, +15.8 ps at TT,
+                                                       +10.0 ps at FF
+Slew and capacitance              Liberty and SDC      no pin over at SS, TT or FF
+Synthesis gate                    +188.6 ps            +194.6 ps, met
+Global placement gate             +113.2 ps            +130.0 ps, met
+Clock tree gate                   +56.6 ps             +65.2 ps, met
+Global route (6%)                 +56.6 ps             +71.3 ps, met
+Routed gate                       0                    +68.2 ps routed, +68.8 ps final, met
+RC total capacitance              5%                   +0.46%, met
+RC nets over 20 um within 15%     90%                  65.0%, not met
+RC WNS, estimate to extracted     25 ps                3.1 ps, met
+Timing model against the block    10 ps a port         6.4 ps largest, met
+Cells                                                  84,618 synthesized, 89,225 routed
+SLVT share                        25%                  7.3% routed
+Power on the workload                                  104.4 mW
+IR drop                           2%                   1.41%
+``lane_cycles_per_candidate``     17.0                 16.58
+``turn_cycles``                   13                   12
+================================  ===================  =======================================
+
+Open in this release
+--------------------
+
+- The long-net RC figure (65.0% against 90%), which one value per layer
+  does not reach on this block.
+- About 89,000 cells against the planned 50,000.
+- ``signoff run --release``, which is not run while an item is open.
+
+Release 1.1
+===========
 
 Release 1.1 is commit 6a9caf3, tagged ``v1.1``. Its figures all come from
 one release run: run 14 (record "Run 14: release run"), ``make signoff`` in

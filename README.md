@@ -18,60 +18,63 @@ vias and the cell outlines hidden: the power straps on M5 to M9, the M4 to
 M7 signal wiring of the lanes along the spine and of the SRAM banks along
 the north and south edges. It is written by `scripts/layout_picture.py`
 from the DEF of the ECO database, the final one before fill (the command
-is in `runs/run14_release.rst`).
+is in `runs/run16_release.rst`).
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 6a9caf3, tagged `v1.1`; its notes are
-`doc/release_notes.rst`. Its figures come from run 14
-(`runs/run14_release.rst`): `make signoff` in a clean checkout of
-6a9caf3 beside the locked limits, into an empty build folder, in one
+Release 1.2 is commit 2421d26, tagged `v1.2`; its notes are
+`doc/release_notes.rst`. Its figures come from run 16
+(`runs/run16_release.rst`): `make signoff` in a clean checkout of
+2421d26 beside the locked limits, into an empty build folder, in one
 command: every stage to GDS, the gate reports, the hand-off views, the whole
-`signoff run --record` and our own checks. The verdict: SIGNOFF PASS, 29 checks passed (lock and rebuilt among them); frozen, antenna, levels, faults and record not applicable. Later commits change
-only documents, run records and the project's own rows in `signoff/pending`.
+`signoff run --record` and our own checks. The verdict: SIGNOFF PASS, 29
+checks passed (lock and rebuilt among them); frozen, antenna, levels,
+faults and record not applicable. Later commits change only documents, run
+records and the project's own rows in `signoff/pending`.
 
-`signoff run --release` was not run, because two of the project's own
-targets are open (listed below and in `signoff/pending` under the key
-`flow`, which the sign-off command leaves to the project).
+`signoff run --release` was not run, because one of the project's own
+targets is open: the long-net RC figure (listed below and in
+`signoff/pending` under the key `flow`, which the sign-off command leaves
+to the project).
 
-The release changes, against release 1.0 (8c05eee, tagged `v1.0`, run 12),
-only the way the stages after the clock tree read the constraints: they pick
-the port budgets' reference register on their own parasitics, as sign-off
-does, which meets the global-route gate (`runs/run13_reference_register.rst`),
-and the views that follow from it. An earlier candidate, dbffc43, took its
-figures from run 9 and had no single release run.
+The release changes, against release 1.1 (6a9caf3, tagged `v1.1`, run 14),
+only the clock tree: a BUFx12 in SLVT at the `clk` pin, so that the block's
+timing view is timed at the top as the block times itself
+(`runs/run15_clock_pin_buffer.rst`), and the views that follow from it.
+Release 1.0 is 8c05eee (tagged `v1.0`, run 12).
 
 ## Targets and results
 
-| Target | Limit | Run 14 (release 1.1, 6a9caf3) | Run 12 (release 1.0, 8c05eee) |
+| Target | Limit | Run 16 (release 1.2, 2421d26) | Run 14 (release 1.1, 6a9caf3) |
 |---|---|---|---|
-| Clock, setup | 943 ps at SS, extracted, 5% OCV | +61.4 ps at SS (sign-off), +144.3 ps at TT, +181.7 ps at FF | +39.3 ps at SS, +123.3 ps at TT, +165.8 ps at FF |
-| Hold | 0 at every corner | +26.6 ps at SS, +15.8 ps at TT, +10.0 ps at FF | +26.7 ps at SS, +15.9 ps at TT, +9.8 ps at FF |
+| Clock, setup | 943 ps at SS, extracted, 5% OCV | +68.8 ps at SS (sign-off), +140.9 ps at TT, +179.6 ps at FF | +61.4 ps at SS, +144.3 ps at TT, +181.7 ps at FF |
+| Hold | 0 at every corner | +26.6 ps at SS, +15.8 ps at TT, +10.0 ps at FF | +26.6 ps at SS, +15.8 ps at TT, +10.0 ps at FF |
 | Synthesis gate | +188.6 ps (20%) | +194.6 ps, met | +194.6 ps, met |
 | Global placement gate | +113.2 ps (12%) | +130.0 ps, met (+125.3 ps after detailed placement) | +130.0 ps, met |
-| Clock tree gate | +56.6 ps (6%) | +63.7 ps, met | +63.7 ps, met |
-| Global route (6%) | +56.6 ps | +73.8 ps, met, no overflow | +49.5 ps, not met |
-| Routed gate | 0, extracted, OCV | +59.9 ps routed, +61.4 ps final; +61.4 ps in sign-off; met | +41.9 ps routed, +39.3 ps final |
-| RC: total capacitance | within 5% | +0.58%, met | +0.55%, met |
-| RC: nets over 20 um within 15% | at least 90% | 64.7%, **not met** | 64.8%, **not met** |
-| RC: WNS estimate to extracted | within 25 ps | 13.9 ps, met | 11.9 ps, met |
+| Clock tree gate | +56.6 ps (6%) | +65.2 ps, met | +63.7 ps, met |
+| Global route (6%) | +56.6 ps | +71.3 ps, met, no overflow | +73.8 ps, met |
+| Routed gate | 0, extracted, OCV | +68.2 ps routed, +68.8 ps final; +68.8 ps in sign-off; met | +59.9 ps routed, +61.4 ps final |
+| RC: total capacitance | within 5% | +0.46%, met | +0.58%, met |
+| RC: nets over 20 um within 15% | at least 90% | 65.0%, **not met** | 64.7%, **not met** |
+| RC: WNS estimate to extracted | within 25 ps | 3.1 ps, met | 13.9 ps, met |
+| Timing model against the block (our check) | within 10 ps a port, SS and FF | largest 6.4 ps, met | 16.2 ps, **not met** |
 | `lane_cycles_per_candidate` | at most 17.0 | 16.58 | 16.58 |
 | `turn_cycles` | at most 13 | 12 | 12 |
-| Cells | synthesis at most 100,000 | 84,618 synthesized, 89,307 routed (fill, decap and taps aside) | 84,618 synthesized, 89,550 routed |
+| Cells | synthesis at most 100,000 | 84,618 synthesized, 89,225 routed (fill, decap and taps aside) | 84,618 synthesized, 89,307 routed |
 | SLVT share | at most 25% | 0.5% synthesized, 7.3% routed | 0.5% synthesized, 7.3% routed |
 | Outline and utilization | 4:3, 52% at RTL freeze | die 215.784 x 162.000 um (goal met); 52.0% at the floorplan (`check-utilization`) | the same |
-| Slew and capacitance | Liberty and SDC limits | no pin over at SS, TT or FF in either mode (worst 0.277 ns against 0.32 ns) | no pin over |
+| Slew and capacitance | Liberty and SDC limits | no pin over at SS, TT or FF in either mode (worst 0.287 ns against 0.32 ns) | no pin over (worst 0.277 ns) |
 | Static IR drop | 2% per rail | 1.41%, ir passes | 1.41% |
 | Power on the workload | | 104.4 mW | 104.4 mW |
 | Routing, DRC, LVS | no marker | pass | pass |
 
-The release column comes from run 14's `flow/stage_report.tcl` gates, its
-whole `signoff run` and `make check-rc` on its routed database. The stage
-reports and, from release 1.1, the stages that repair after the tree read
-the SDC a second time once the stage's parasitics are in place, so that the
-port budgets count from the register that sign-off picks. On run 14 the
-final report and sign-off agree on the worst path (+61.4 ps on
-`u_lane[2].residual[61]`).
+The release column comes from run 16's `flow/stage_report.tcl` gates, its
+whole `signoff run`, and `make check-rc` and `make check-timing-model` on its
+routed database and views. The stage reports and the stages that repair
+after the tree read the SDC a second time once the stage's parasitics are
+in place, so that the port budgets count from the register that sign-off
+picks. On run 16 the final report and sign-off agree on the worst path
+(+68.8 ps at SS on `u_lane[2].horizontal[172]`).
 
 ## RTL freeze
 
@@ -129,7 +132,7 @@ numpy (for the RC fit). `build/` is where every result goes.
 
 ## What is closed and what is open
 
-Closed, on run 14 (the release run at 6a9caf3):
+Closed, on run 16 (the release run at 2421d26):
 - Every check of the sign-off command: timing at every corner in both modes
   on the extracted final database, slew and capacitance, equivalence with
   the RTL (rtl) and the synthesized netlist (equiv), gatesim, bench,
@@ -139,47 +142,40 @@ Closed, on run 14 (the release run at 6a9caf3):
 - All four stage gates of the requirements at SS in the functional mode:
   synthesis, placement, the tree and global routing, and the routed gate.
 - RC correlation: total capacitance and the WNS figure.
-- The ECO stage runs unattended inside `make` (13 hold buffers and 2 slew buffers on run 14, routed clean).
+- The ECO stage runs unattended inside `make` (15 hold buffers and 2 slew buffers on run 16, routed clean).
 - Our final stage report and sign-off agree on the worst setup path at SS.
 - Our own checks on the release's final database and views: scan shift,
   capture and unload on all eight chains, the four-state reset, utilization
   (52.0%), SLVT (7.3%), and the LEF abstract read back by `check-abstract`
   (outline, every pin on its planned edge and layer, M9 supplies, cover, two
   copies abutted); every bad case fails as expected.
+- The timing model check (`check-timing-model`): each interface group of a
+  one-cell top with the block's Liberty view (`load_`, `md_` requests and
+  results, `ring_`, test pins) reads within 1.0 ps in setup and 4.3 ps in
+  hold of the block at SS and FF, the largest port difference 6.4 ps
+  (`load_data[43]` hold at SS) against a tolerance of 10 ps; its bad case
+  (a view without `md_req_valid`'s checks) fails as expected. In release
+  1.1 the clock port groups read up to 16.2 ps apart: the view lumped the
+  long port net into an 18.5 fF clock pin (record of run 11, section The
+  timing model's offset), and the buffer at the pin takes that net off it.
 - The flow hand-over: `doc/flow.rst`, the technology settings split from the
   block's own, and the satd_lane reuse trial (`runs/reuse_satd_lane.rst`).
-- `.ci/run` passed from a clean clone with an empty HOME at ccfa9ba (release
-  1.0's records) in 88 minutes. Since then the commits changed the stages
-  after the tree, views and documents; the stages and reports that `make ci`
-  runs (through scan stitching, and the gates of synthesis and placement)
-  read the same scripts as then.
+- `.ci/run` passed from a clean clone with an empty HOME at de84889
+  (release 1.1's records) in 80 minutes. Since then the commits changed the
+  clock tree stage, views and documents; `make ci` runs the flow only
+  through scan stitching, whose scripts are unchanged. `.ci/run` has not
+  been run on the commits of release 1.2.
 
 Open (also in `signoff/pending` under the key `flow`):
-- The timing model check (`check-timing-model`): the `load_`, `md_` and
-  test port groups of a one-cell top read 11 to 16 ps from the block at SS
-  and 12 ps at FF (tolerance 10 ps), setup better and hold worse at the
-  top; `ring_` ports agree within 5 ps. The cause is established (record
-  of run 11, section The timing model's offset): the view's clock pin is a
-  lumped 18.5 fF, which the budgets' BUFx2 drives 12.8 ps slower at SS than
-  the block's port net, where the wire's resistance shields its
-  capacitance. A top that drives `clk` with the budgets' BUFx2 reads setup
-  on those groups up to 16 ps better than the block does, which is the
-  unsafe side, and hold 11 to 16 ps worse; a top should keep that much
-  margin on the `load_` and `md_` ports until the view is mended. A clock buffer
-  at the pin takes the wire off the pin: tried on run 10's tree (trial F)
-  it cost 581 more hold buffers and left hold short, but with the stages of
-  release 1.1 (trial H, record of run 13) it met the tree and global-route
-  gates, and on its routed ECO database every group of the check agreed
-  within tolerance (largest port difference 6.4 ps). That trial has not
-  been through sign-off and is not in the release. Its bad case fails as
-  expected.
-- RC correlation, long nets: 64.7% of 6,444 nets within 15% against 90%. One
+- RC correlation, long nets: 65.0% of 6,450 nets within 15% against 90%. One
   value per layer reaches at most 76.5% on this block (record of run 8,
   section RC correlation), because coupling varies along the nets; the
   least-squares fit of run 6, the fit with the total held of run 8 and a
   fit to the detailed route's own lengths each fall short.
+
+Open in the README only:
 - Size: about 89,000 cells against the planned 50,000, at three lanes.
-- `signoff run --release`, not run while items are open.
+- `signoff run --release`, not run while an item is open.
 
 Known weaknesses of our own checks:
 - The four-state check simulates the netlist that Yosys writes from the RTL,
