@@ -95,6 +95,17 @@ check-abstract-bad        pass: the moved pin fails
 ========================  ========================================================================
 
 In ``check-rc`` the estimate reads +71.3 ps and the extraction +68.2 ps.
+Its table by routed length (``build/rc/check_rc.log``) shows where the
+long-net figure goes: the 59,163 nets under 2 um are estimated at
+11,833.9 fF against 7,280.6 fF extracted (1.625 times), those of 2 to
+20 um at 0.972 times, and the 6,450 over 20 um at 49,288.7 fF against
+52,618.9 fF (0.937 times). The committed fit holds the total, so the short
+nets' excess offsets the long nets' shortfall. The ten largest misses are
+nets of 92 to 125 um (``net17706``, ``net18308`` and the like, and
+``SB0.rdata[33]``), extracted at 0.19 to 0.28 fF/um against 0.16 to
+0.17 estimated. Raising the long nets' values alone would break the total's
+5% (run 6's fit: +7.06% and 70.0%). What sets the short nets' estimate was
+not looked into.
 The timing model's figures equal run 15's, group for group (record of run
 15, section The timing model); in run 14, without the clock buffer at the
 pin, the ``load_``, ``md_`` and test groups read 10.9 to 16.2 ps apart at SS.
