@@ -160,11 +160,9 @@ Closed, on run 16 (the release run at 2421d26):
   timing model's offset), and the buffer at the pin takes that net off it.
 - The flow hand-over: `doc/flow.rst`, the technology settings split from the
   block's own, and the satd_lane reuse trial (`runs/reuse_satd_lane.rst`).
-- `.ci/run` passed from a clean clone with an empty HOME at de84889
-  (release 1.1's records) in 80 minutes. Since then the commits changed the
-  clock tree stage, views and documents; `make ci` runs the flow only
-  through scan stitching, whose scripts are unchanged. `.ci/run` has not
-  been run on the commits of release 1.2.
+- `.ci/run` passed from a clean clone with an empty HOME at 77fe039
+  (release 1.2's README and notes) in 87 minutes; later commits change only
+  run records and this README.
 
 Open (also in `signoff/pending` under the key `flow`):
 - RC correlation, long nets: 65.0% of 6,450 nets within 15% against 90%. One
