@@ -54,7 +54,7 @@ LOADER := $(call stamped,flow/load.tcl flow/layer_rc.tcl flow/scan_swap.tcl cons
 # when a gate is missed. A report that cannot run still fails.
 REPORT_ONLY ?= 0
 
-.PHONY: all platform synth floorplan tap pdn scan gplace dplace place stitch cts grt route eco finish gds \
+.PHONY: all platform synth floorplan tap pdn scan gplace spares dplace place stitch cts grt route eco finish gds \
 	report-synth report-gplace report-dplace report-cts report-grt report-route report-final \
 	check-floorplan check-floorplan-bad \
 	early clean-flow
@@ -103,7 +103,9 @@ $(eval $(call stage,2_2_tap,$(STAGES)/2_1_floorplan.odb,tap,))
 $(eval $(call stage,2_3_pdn,$(STAGES)/2_2_tap.odb,pdn,))
 $(eval $(call stage,2_4_scan,$(STAGES)/2_3_pdn.odb,scan,flow/scan_swap.tcl,FLOW_SCAN_SWAP=1))
 $(eval $(call stage,3_1_gplace,$(STAGES)/2_4_scan.odb,gplace,))
-$(eval $(call stage,3_2_dplace,$(STAGES)/3_1_gplace.odb,dplace,))
+# Spare cells go in after global placement, and detailed placement legalizes them with the rest
+$(eval $(call stage,3_1_spares,$(STAGES)/3_1_gplace.odb,spares,))
+$(eval $(call stage,3_2_dplace,$(STAGES)/3_1_spares.odb,dplace,))
 $(eval $(call stage,3_3_stitch,$(STAGES)/3_2_dplace.odb,scan_stitch,))
 
 # Clock tree to the final database, with both corners loaded
@@ -130,6 +132,7 @@ tap: $(STAGES)/2_2_tap.odb
 pdn: $(STAGES)/2_3_pdn.odb
 scan: $(STAGES)/2_4_scan.odb
 gplace: $(STAGES)/3_1_gplace.odb
+spares: $(STAGES)/3_1_spares.odb
 dplace: $(STAGES)/3_2_dplace.odb
 stitch: $(STAGES)/3_3_stitch.odb
 cts: $(STAGES)/4_1_cts.odb

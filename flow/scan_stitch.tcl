@@ -36,8 +36,11 @@ proc centre {inst} {
 
 # Registers by clock
 set by_clock [dict create clk {} ring_clk {}]
+# Spare flops (flow/spares.tcl) stay off the chains: their CLK, SI and SE are on their group's tie.
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_g* [$inst getName]]} { incr spare_flops; continue }
     set port [clock_port_of [$inst findITerm CLK]]
     if {![dict exists $by_clock $port]} {
         error "register [$inst getName] is clocked from '$port', neither clk nor ring_clk"
@@ -46,7 +49,7 @@ foreach inst [$block getInsts] {
     set clock_net [[$inst findITerm CLK] getNet]
     dict lappend by_clock $port [list $inst $x $y [$clock_net getName]]
 }
-puts "scan stitch: [llength [dict get $by_clock clk]] clk registers, [llength [dict get $by_clock ring_clk]] ring_clk registers"
+puts "scan stitch: [llength [dict get $by_clock clk]] clk registers, [llength [dict get $by_clock ring_clk]] ring_clk registers, $spare_flops spare flops left off the chains"
 
 # One chain from a list of {inst x y}: up the left half, down the right half
 proc snake {entries} {
@@ -192,6 +195,7 @@ close $report
 set loose 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_g* [$inst getName]]} continue
     set net [[$inst findITerm SI] getNet]
     if {$net eq "NULL"} { incr loose; continue }
     foreach it [$net getITerms] {

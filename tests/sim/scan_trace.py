@@ -200,6 +200,9 @@ def main():
         match = FLAVOUR.match(master)
         return match.group(1) if match else master
 
+    def is_spare(name):
+        return name.startswith("spare_g")
+
     def is_scan_flop(master):
         return stem_of(master).startswith("SDF")
 
@@ -280,10 +283,18 @@ def main():
         chains.append({"flops": flops, "inverters": inverters, "buffers": buffers, "parity": parity,
                        "to_out": to_out})
 
-    # Every scan flop on a chain
-    loose = [name for name, master, _ in instances if is_scan_flop(master) and name not in on_chain]
+    # Every scan flop on a chain, except the spare flops of the spare-cell plan (flow/spares.tcl),
+    # which must be on none: they are counted and named here, never skipped silently.
+    spares = [name for name, master, _ in instances if is_scan_flop(master) and is_spare(name)]
+    chained_spares = [name for name in spares if name in on_chain]
+    if chained_spares:
+        fail(f"{len(chained_spares)} spare flop(s) on a chain, e.g. {' '.join(chained_spares[:4])}")
+    loose = [name for name, master, _ in instances
+             if is_scan_flop(master) and not is_spare(name) and name not in on_chain]
     if loose:
         fail(f"{len(loose)} scan flop(s) on no chain, e.g. {' '.join(loose[:4])}")
+    print(f"{len(spares)} spare scan flop(s) left off the chains by the spare-cell plan"
+          + (f", e.g. {' '.join(spares[:2])}" if spares else ""))
 
     # Every SE from scan_enable, through buffers and an even number of inverters
     se_cache = {}
@@ -323,7 +334,7 @@ def main():
 
     bad_se = []
     for name, master, pins in instances:
-        if not is_scan_flop(master):
+        if not is_scan_flop(master) or is_spare(name):
             continue
         source, inverters = se_source(pins.get("SE"))
         if source != "scan_enable" or inverters % 2:
@@ -336,7 +347,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     total = sum(len(chain["flops"]) for chain in chains)
     with open(out / "chains.txt", "w") as report:
-        report.write(f"netlist {args.netlist}: {total} scan flops on {CHAINS} chains, every SE from scan_enable\n")
+        report.write(f"netlist {args.netlist}: {total} scan flops on {CHAINS} chains, every SE from scan_enable; "
+                     f"{len(spares)} spare scan flops on none\n")
         for c, chain in enumerate(chains):
             report.write(f"chain {c}: {len(chain['flops'])} flops, {chain['inverters']} inverters, "
                          f"{chain['buffers']} buffers, parity {'inverting' if chain['parity'] else 'true'}, "
