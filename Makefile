@@ -207,7 +207,7 @@ ci:
 	$(MAKE) REPORT_ONLY=1 stitch report-synth report-gplace report-dplace
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) check-four-state check-four-state-bad check-bench-bad
-	$(MAKE) check-utilization check-utilization-bad check-slvt check-slvt-bad
+	$(MAKE) check-utilization check-utilization-bad check-slvt check-slvt-bad check-spares check-spares-bad
 	$(MAKE) SCAN_DB=$(STAGES)/3_3_stitch.odb check-scan check-scan-bad
 	$(MAKE) early
 
@@ -232,8 +232,8 @@ gates: report-synth report-gplace report-dplace report-cts report-grt report-rou
 # Each check runs, whatever the others give (-k); the target fails if any failed.
 own-checks:
 	$(MAKE) -k SCAN_DB=$(abspath $(FINAL)/6_final.odb) CHECK_SLVT_DB=$(abspath $(FINAL)/6_final.odb) \
-		RC_ROUTED=$(abspath $(STAGES)/5_2_route.odb) \
-		check-scan check-four-state check-utilization check-slvt check-rc \
+		CHECK_SPARES_DB=$(abspath $(FINAL)/6_final.odb) RC_ROUTED=$(abspath $(STAGES)/5_2_route.odb) \
+		check-scan check-four-state check-utilization check-slvt check-spares check-rc \
 		check-timing-model check-timing-model-bad check-abstract check-abstract-bad
 
 $(FINAL)/6_final.odb: $(STAGES)/6_1_finish.odb

@@ -24,7 +24,7 @@ VIEWS_PHYSICAL := $(addprefix $(VIEWS_DIR)/bipred_search,.v _pg.v .lef $(if $(VI
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/bipred_search_$(corner).lib)
 VIEWS_SDC := $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/bipred_search_$(mode).sdc)
 
-.PHONY: views views-gds views-release check-utilization check-utilization-bad check-slvt check-slvt-bad \
+.PHONY: views views-gds views-release check-utilization check-utilization-bad check-slvt check-slvt-bad check-spares check-spares-bad \
 	check-timing-model check-timing-model-bad check-abstract check-abstract-bad
 
 views: $(VIEWS_PHYSICAL) $(VIEWS_LIBERTY) $(VIEWS_SDC) views-gds
@@ -131,6 +131,13 @@ CHECK_SLVT_DB ?= $(STAGES)/3_3_stitch.odb
 check-utilization: $(CHECK_UTILIZATION_DB) scripts/check_utilization.tcl
 	CHECK_DB=$(CHECK_UTILIZATION_DB) timeout 600 $(VIEWS_OPENROAD) scripts/check_utilization.tcl
 
+# Spare cells against their plan
+CHECK_SPARES_DB ?= $(STAGES)/3_3_stitch.odb
+SPARE_PLAN := $(STAGES)/3_1_spares.odb.spares
+
+check-spares: $(CHECK_SPARES_DB) scripts/check_spares.tcl
+	CHECK_DB=$(CHECK_SPARES_DB) CHECK_PLAN=$(SPARE_PLAN) timeout 600 $(VIEWS_OPENROAD) scripts/check_spares.tcl
+
 check-slvt: $(CHECK_SLVT_DB) scripts/check_slvt.tcl
 	CHECK_DB=$(CHECK_SLVT_DB) timeout 600 $(VIEWS_OPENROAD) scripts/check_slvt.tcl
 
@@ -161,4 +168,20 @@ check-slvt-bad: $(STAGES)/3_3_stitch.odb scripts/check_slvt.tcl tests/cases/slvt
 	else \
 		cat $(CHECK_DIR)/check_slvt_bad.log; \
 		echo "check_slvt failed, but not on the SLVT share"; exit 1; \
+	fi
+
+check-spares-bad: $(STAGES)/3_3_stitch.odb scripts/check_spares.tcl tests/cases/spares_disturbed.tcl
+	@mkdir -p $(CHECK_DIR)/cases
+	FLOW_INPUT=$(STAGES)/3_3_stitch.odb FLOW_OUTPUT=$(CHECK_DIR)/cases/spares_disturbed.odb \
+		$(VIEWS_OPENROAD) tests/cases/spares_disturbed.tcl
+	@if CHECK_DB=$(CHECK_DIR)/cases/spares_disturbed.odb CHECK_PLAN=$(SPARE_PLAN) timeout 600 $(VIEWS_OPENROAD) \
+		scripts/check_spares.tcl > $(CHECK_DIR)/check_spares_bad.log 2>&1; then \
+		echo "check_spares passed a database with disturbed spares"; exit 1; \
+	elif grep -q "^FAIL spares: spare_g000_nand2_0 is NAND2x1_ASAP7_75t_L, planned NAND2xp5_ASAP7_75t_L" $(CHECK_DIR)/check_spares_bad.log && \
+		grep -q "^FAIL spares: spare_g001_inv_0 (INVx2_ASAP7_75t_L) was removed" $(CHECK_DIR)/check_spares_bad.log && \
+		grep -q "^FAIL spares: spare_g002_xor2_0 is not dont_touch" $(CHECK_DIR)/check_spares_bad.log; then \
+		grep "^FAIL" $(CHECK_DIR)/check_spares_bad.log; echo "check_spares failed it, as expected"; \
+	else \
+		cat $(CHECK_DIR)/check_spares_bad.log; \
+		echo "check_spares failed, but not on all three disturbed spares"; exit 1; \
 	fi
