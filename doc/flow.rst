@@ -441,9 +441,7 @@ model's offset); our timing-model check read the clock port groups 11 to
 held 1 um inside the core, the port's net is a short stub. Trial H (record
 of run 13) and run 15 (record of run 15) each left 1,490 hold buffers in the
 tree's database, against 1,594 in run 14's without the buffer (counted as
-the ``hold*`` instances of ``4_1_cts.odb``; the log of run 15's hold pass
-reports 691 inserted, where run 14's log and database agree, and that
-difference was not looked into), with the same gate figures: +65.2 ps after the tree,
+the ``hold*`` instances of ``4_1_cts.odb``), with the same gate figures: +65.2 ps after the tree,
 +71.3 ps after global routing (54 hold buffers there, against 30), and
 +68.8 ps final. Why the earlier trial went the other way was not
 established; it picked the port budgets' reference register before any
@@ -463,6 +461,18 @@ and the gate reads +73.8 ps (run 13).
 
 Hold repair and its trim
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+Count hold buffers in the database, not in the log. One ``repair_timing
+-hold`` call can work in several passes, and its table's buffer column and
+its closing message (RSZ-0032) start again from zero with each pass, so the
+message gives only the last pass. Run with ``-verbose`` on run 17's stitched
+database, the tree's first hold repair counted 807 buffers in its first pass
+and 710 in its last, and printed "Inserted 710 hold buffers", while the
+``hold*`` instances went from 0 to 1,520 (three more than the two counts,
+which were not traced). Runs 15 and 16 logged 691 for the
+same reason, against 1,490 in their databases. Run 14's single pass made its
+log and database agree. The counts in the table above for runs before 14 are
+as their records give them, and were not rechecked against databases.
 
 Hold repair counts its buffers from a delay estimate and works in whole
 passes, so a path can end with more delay than its margin asks. After each

@@ -404,6 +404,50 @@ corner loaded. The ``md_`` slice registers sit on the ungated tree, close to
 the mean arrival, which keeps them within the port-skew window of 5% of the
 period.
 
+Spare cells
+-----------
+
+A fault found after the base layers are made must be fixed in the metal
+layers alone, so the block carries spare gates in its base layers from
+release 1.3. They are placed after global placement, in groups of thirteen,
+each with its own tie cell:
+
+==================  ========================  =====  ==============================================
+Function            Cell                      Count  Use
+==================  ========================  =====  ==============================================
+2-input NAND        ``NAND2xp5_ASAP7_75t_L``  2      any logic, with the inverters
+2-input NOR         ``NOR2xp67_ASAP7_75t_L``  2      any logic, with the inverters
+inverter            ``INVx2_ASAP7_75t_L``     2      polarity, and a stronger drive for a long wire
+AND-OR-invert       ``AOI21xp5_ASAP7_75t_L``  1      a gated term in one stage
+OR-AND-invert       ``OAI21xp5_ASAP7_75t_L``  1      a gated term in one stage
+2-input AND-OR      ``AO22x1_ASAP7_75t_L``    1      a 2:1 multiplexer with one inverter
+exclusive OR        ``XOR2xp5_ASAP7_75t_L``   1      compares, parity and counter bits
+exclusive NOR       ``XNOR2xp5_ASAP7_75t_L``  1      compares, parity and counter bits
+buffer              ``BUFx2_ASAP7_75t_L``     1      a repeater, or a hold delay as hold repair uses
+scan flop           ``SDFHx1_ASAP7_75t_L``    1      a new register bit
+tie                 ``TIELOx1_ASAP7_75t_L``   1      holds every input of the group low
+==================  ========================  =====  ==============================================
+
+All are LVT, the threshold of the block's flops and of most of its repair, so
+a spare on a core-clock path is about as fast as the gate it stands in for.
+Drives are the smallest that the don't-use list allows, except the inverter,
+which must also drive a rerouted net across a tile.
+
+The groups sit on a 20 um grid over the standard-cell area. Each tile whose
+cells cover at least a quarter of it gets one group at the centre of its
+cells, and each tile in the densest quarter of those (in the lanes and the
+bank read network) gets two, one in each half. No group comes within 4 um of a
+macro, so none lies in a macro's halo. On the placement of release 1.3 this
+gives 67 groups, 871 spares, about 1% of the standard cells, and every unit's
+registers have a group within 25 um (the spare check's table).
+
+The gates and ties are ``dont_touch``, so repair, legalization and the tree
+leave them as placed. The spare flop is not, because the tree builder stops
+on a ``dont_touch`` flop. Its clock, data, scan input and scan enable are on
+the tie, so it is on no scan chain and no clock tree, and the scan check
+counts it apart. A spare flop that an ECO takes must be joined to a leaf of
+the tree by hand. Every spare output is left open until an ECO uses it.
+
 Size
 ----
 

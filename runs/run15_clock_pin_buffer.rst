@@ -51,7 +51,10 @@ Hold at SS in the same reports: +26.5 ps after the tree, +27.3 ps after
 global routing, +26.6 ps routed and final. The tree's database holds 1,490
 hold buffers (``hold*`` instances of ``4_1_cts.odb``) against run 14's
 1,594; the log of its hold pass reports 691 inserted and 12 trimmed, and
-the last hold pass found nothing to mend. Global routing inserted 54 hold
+the last hold pass found nothing to mend. (The 691 is the last of the
+call's passes alone: the hold pass restarts its count with each pass, as
+run 17 showed with ``-verbose``; the database count is the one to use. See
+the flow document, section Hold repair and its trim.) Global routing inserted 54 hold
 buffers (9 trimmed; run 14: 30 and 14), the ECO 15 (run 14: 13) and 2 slew
 buffers. No global-route overflow; the ECO routed clean. 89,225 cells
 after finishing (run 14: 89,307), SLVT 7.3%. Every figure up to the ECO

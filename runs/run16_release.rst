@@ -13,7 +13,8 @@ committed ones. It started at 13:15 and ended at 15:30 (UTC).
 Reproduction
 ------------
 
-Run 16's stages logged the same hold buffers as run 15 (691 at the tree
+Run 16's stages logged the same hold buffers as run 15 (691 at the tree,
+the count of the hold call's last pass alone, against 1,490 in the database,
 with 12 trimmed, and none in its last pass; 54 at global routing with 9
 trimmed; 15 in the ECO, with 2 slew buffers), and its final netlist is byte
 for byte run 15's (the same MD5 sum of ``build/final/6_final.v``). Its
