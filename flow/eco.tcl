@@ -74,11 +74,15 @@ if {[llength $changed]} {
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # A pin that still has no access point stops the router with DRT-1231. The nets on that
-# pin's cell lose their wires and the route runs again, at most three times.
+# pin's cell lose their wires and the route runs again, at most three times. The error
+# returned to Tcl is the bare code, so the pin is read from the router's own output.
 if {[llength $changed]} {
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]} break
-        if {$attempt == 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> stuck]} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
+        if {$attempt == 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> stuck]} {
             error "ECO routing failed: $message"
         }
         set stuck [string map {\\ {}} $stuck]
