@@ -85,8 +85,9 @@ if {[llength $changed]} {
         if {$attempt == 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> stuck]} {
             error "ECO routing failed: $message"
         }
-        set stuck [string map {\\ {}} $stuck]
+        # The database keeps the escapes of the Verilog names (u_lane\[2\]...).
         set inst [$block findInst $stuck]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $stuck]] }
         if {$inst eq "NULL"} { error "ECO routing failed on unknown instance $stuck: $message" }
         puts "eco: no access point on $stuck, its nets are routed again (attempt $attempt)"
         global_route -start_incremental
