@@ -208,7 +208,7 @@ ci:
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) check-four-state check-four-state-bad check-bench-bad
 	$(MAKE) check-utilization check-utilization-bad check-slvt check-slvt-bad check-spares check-spares-bad
-	$(MAKE) SCAN_DB=$(STAGES)/3_3_stitch.odb check-scan check-scan-bad
+	$(MAKE) SCAN_DB=$(STAGES)/3_3_stitch.odb check-scan check-scan-bad check-scan-assert-bad
 	$(MAKE) early
 
 # Every stage to GDS, the stage gates, the hand-off views, the whole sign-off run and our own

@@ -7,7 +7,7 @@ SIM_OPENROAD := openroad -no_init -exit -threads 2
 SIM_KIT_VERILOG ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 SIM_ENV := SIM_OPENROAD="$(SIM_OPENROAD)" SIM_KIT_VERILOG=$(SIM_KIT_VERILOG)
 
-.PHONY: check-four-state check-four-state-bad check-scan check-scan-bad check-bench-bad
+.PHONY: check-four-state check-four-state-bad check-scan check-scan-bad check-scan-assert-bad check-bench-bad
 
 check-four-state:
 	tests/sim/four_state_check.sh $(SIM_BUILD)/four_state
@@ -66,6 +66,20 @@ check-scan-bad:
 		grep "^FAIL" $(SIM_LOGS)/scan_capture_gate.log; echo "the scan check failed it, as expected"; \
 	else \
 		cat $(SIM_LOGS)/scan_capture_gate.log; echo "the scan check failed, but not in the capture"; exit 1; \
+	fi
+
+# The scan bench with one more clk edge a core period before the capture edge and
+# scan_enable falling between the two, which the flow's test-pin multicycle does not cover
+check-scan-assert-bad:
+	@mkdir -p $(SIM_LOGS)
+	@if $(SIM_ENV) SIM_DEFINES=CAPTURE_AT_CORE_PERIOD tests/sim/scan_check.sh $(SCAN_DB) $(SIM_BUILD)/scan_assert_bad \
+		> $(SIM_LOGS)/scan_assert_bad.log 2>&1; then \
+		echo "the scan check passed a scan_enable change between clk edges a core period apart"; exit 1; \
+	elif grep -q "^FAIL test pins: scan_enable changed at .* a gap of 0.943 ns, short of ten core periods" $(SIM_LOGS)/scan_assert_bad.log && \
+		[ "$$(grep -c '^FAIL' $(SIM_LOGS)/scan_assert_bad.log)" -eq 1 ]; then \
+		grep "^FAIL" $(SIM_LOGS)/scan_assert_bad.log; echo "the scan check failed it, as expected"; \
+	else \
+		cat $(SIM_LOGS)/scan_assert_bad.log; echo "the scan check failed, but not only on the scan_enable change"; exit 1; \
 	fi
 
 # The port checks of the testbench on two broken copies of the RTL: a request ready that

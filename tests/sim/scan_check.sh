@@ -44,7 +44,11 @@ python3 "$here/scan_trace.py" --netlist "$work/netlist.v" --kit "${kit_files[@]}
     | tee "$work/trace.log"
 [[ ${PIPESTATUS[0]} -eq 0 ]] || exit 1
 
-iverilog -g2012 -s scan_shift_tb -I "$work" -o "$work/scan.vvp" \
+defines=()
+for name in ${SIM_DEFINES:-}; do
+    defines+=("-D$name")
+done
+iverilog -g2012 "${defines[@]}" -s scan_shift_tb -I "$work" -o "$work/scan.vvp" \
     "$here/scan_shift_tb.sv" "$work/netlist_sim.v" "$here/scan_flop_cells.v" "$here/clock_gate_cell.v" \
     "$root/rtl/models/fakeram_256x64.sv" "$root/rtl/models/fakeram7_128x64.sv" "${kit_files[@]}" \
     > "$work/compile.log" 2>&1
@@ -72,5 +76,6 @@ for step in chain "capture chain" "unload chain"; do
     passed=$(grep -c "^PASS $step [0-7]:" "$work/sim.log")
     [[ $passed -eq 8 ]] || fail "$passed of 8 chains reported a pass in '$step'"
 done
+grep -q '^PASS test pins: ' "$work/sim.log" || fail "no pass from the check of scan_enable and test_mode against clk"
 echo "PASS scan: 8 chains shift as traced, capture one cycle and shift it out"
 exit 0

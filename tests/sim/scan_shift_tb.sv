@@ -50,6 +50,7 @@ module scan_shift_tb;
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
   logic         scan_enable;
+  logic         test_mode;
   logic [7:0]   scan_in = '0;
   wire  [7:0]   scan_out;
   wire          load_ready;
@@ -79,7 +80,7 @@ module scan_shift_tb;
     .ring_out_valid(ring_out_valid),
     .ring_out_data(ring_out_data),
     .scan_enable(scan_enable),
-    .test_mode(1'b1),
+    .test_mode(test_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -92,6 +93,80 @@ module scan_shift_tb;
   int     seed;
   int     seed_state;
   string  parity [8];
+
+  // Test pins against clk
+  //
+  // The flow constraints time scan_enable and test_mode into the clk registers as a
+  // multicycle path (10 setup, 9 hold), so every change must fall between two clk rising
+  // edges at least ten core periods apart, clear of both edges by the clock uncertainties.
+  // Changes before the first clk edge set the start values and are not counted.
+  localparam longint CORE_PERIOD_PS = 943;
+  localparam longint SETUP_MARGIN_PS = 30;
+  localparam longint HOLD_MARGIN_PS = 8;
+
+  string  pin_name [2] = '{"scan_enable", "test_mode"};
+  int     pin_checked [2] = '{0, 0};
+  int     pin_pending [2] = '{0, 0};
+  int     pin_failures = 0;
+  longint pin_changed_at [2];
+  longint pin_after_edge [2];
+  longint last_rise = -1;
+  longint smallest_gap = -1;
+  longint least_after_edge = -1;
+  longint least_before_edge = -1;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic string ns(longint ps);
+    return $sformatf("%.3f ns", real'(ps) / 1000.0);
+  endfunction
+
+  function automatic void pin_changed(int pin);
+    longint now;
+    now = now_ps();
+    if (last_rise < 0) return;
+    if (now - last_rise < HOLD_MARGIN_PS) begin
+      pin_failures++;
+      $display("FAIL test pins: %s changed at %s, %s after the clk edge at %s (hold margin %s)",
+               pin_name[pin], ns(now), ns(now - last_rise), ns(last_rise), ns(HOLD_MARGIN_PS));
+    end
+    if (pin_pending[pin] == 0 || now - last_rise < pin_after_edge[pin]) pin_after_edge[pin] = now - last_rise;
+    pin_pending[pin]++;
+    pin_changed_at[pin] = now;
+  endfunction
+
+  always @(scan_enable) pin_changed(0);
+  always @(test_mode) pin_changed(1);
+
+  always @(posedge clk) begin
+    longint now;
+    now = now_ps();
+    for (int pin = 0; pin < 2; pin++) begin
+      if (pin_pending[pin] > 0) begin
+        if (now - pin_changed_at[pin] < SETUP_MARGIN_PS) begin
+          pin_failures++;
+          $display("FAIL test pins: %s changed at %s, %s before the clk edge at %s (setup margin %s)",
+                   pin_name[pin], ns(pin_changed_at[pin]), ns(now - pin_changed_at[pin]), ns(now),
+                   ns(SETUP_MARGIN_PS));
+        end
+        if (now - last_rise < 10 * CORE_PERIOD_PS) begin
+          pin_failures++;
+          $display("FAIL test pins: %s changed at %s between clk edges at %s and %s, a gap of %s, short of ten core periods (%s)",
+                   pin_name[pin], ns(pin_changed_at[pin]), ns(last_rise), ns(now), ns(now - last_rise),
+                   ns(10 * CORE_PERIOD_PS));
+        end
+        if (smallest_gap < 0 || now - last_rise < smallest_gap) smallest_gap = now - last_rise;
+        if (least_after_edge < 0 || pin_after_edge[pin] < least_after_edge) least_after_edge = pin_after_edge[pin];
+        if (least_before_edge < 0 || now - pin_changed_at[pin] < least_before_edge)
+          least_before_edge = now - pin_changed_at[pin];
+        pin_checked[pin] += pin_pending[pin];
+        pin_pending[pin] = 0;
+      end
+    end
+    last_rise = now;
+  end
 
   // One scan cycle with scan_out sampled before the clocks
   task automatic scan_cycle(input logic [7:0] bits, output logic [7:0] seen);
@@ -128,6 +203,9 @@ module scan_shift_tb;
       first_wrong[c] = -1;
     end
     scan_enable = 1'b1;
+    // Set here rather than at the declaration, which gives the clock gate latches no event,
+    // so they would pass an unknown clock at the first edge
+    test_mode = 1'b1;
     $display("scan: %0d shift cycles, one capture cycle, %0d unload cycles, seed %0d",
              SHIFT_CYCLES, LONGEST_CHAIN, seed);
 
@@ -172,9 +250,20 @@ module scan_shift_tb;
     end
 
     // Capture: every flop sees one edge of its own clock with SE low and takes its D
+`ifdef CAPTURE_AT_CORE_PERIOD
+    // Bad stimulus for the test-pin check: one more shift edge a core period before the
+    // capture edge, with scan_enable falling between the two
+    #1.057 clk = 1'b1;
+    #0.470 clk = 1'b0;
+    #0.073;
+    scan_enable = 1'b0;
+    capturing = 1;
+    #0.400 clk = 1'b1;
+`else
     scan_enable = 1'b0;
     capturing = 1;
     #2 clk = 1'b1;
+`endif
     #2 clk = 1'b0;
     #1 ring_clk = 1'b1;
     #2 ring_clk = 1'b0;
@@ -231,6 +320,13 @@ module scan_shift_tb;
       end else begin
         $display("PASS unload chain %0d: %0d captured bits came out as taken", c, compared[c]);
       end
+    end
+    if (pin_checked[0] == 0) begin
+      $display("FAIL test pins: no change of scan_enable was checked against clk");
+    end else if (pin_failures == 0) begin
+      $display("PASS test pins: %0d scan_enable and %0d test_mode changes checked, smallest gap between the clk edges around a change %s (at least %s), nearest change %s after and %s before a clk edge",
+               pin_checked[0], pin_checked[1], ns(smallest_gap), ns(10 * CORE_PERIOD_PS),
+               ns(least_after_edge), ns(least_before_edge));
     end
     $display("scan done");
     $finish;
