@@ -215,13 +215,23 @@ ci:
 # checks. The gate reports print their verdict without stopping the run, and our own checks
 # run whatever the sign-off run's verdict; the target fails if either failed.
 .PHONY: signoff signoff-run own-checks gates
+# The gates run beside the views, and the sign-off run beside our own checks, each pair on
+# the finished layout; their logs are printed once both are done.
+SIGNOFF_LOGS := build/logs
+
 signoff:
 	$(MAKE) gds
-	$(MAKE) -k REPORT_ONLY=1 gates
-	$(MAKE) views
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) signoff-run || status=1; \
+	$(MAKE) -k REPORT_ONLY=1 gates > $(SIGNOFF_LOGS)/gates.log 2>&1 & gates=$$!; \
+	$(MAKE) views || status=1; \
+	wait $$gates || status=1; \
+	cat $(SIGNOFF_LOGS)/gates.log; \
+	[ $$status -eq 0 ] || exit 1; \
+	$(MAKE) signoff-run > $(SIGNOFF_LOGS)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) -k own-checks || status=1; \
+	wait $$run || status=1; \
+	cat $(SIGNOFF_LOGS)/signoff_run.log; \
 	exit $$status
 
 signoff-run: $(FINAL)/6_final.gds
