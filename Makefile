@@ -119,8 +119,21 @@ $(eval $(call stage,5_2_route,$(STAGES)/5_1_grt.odb,drt,$(ROUTE_LOADER),FLOW_CLO
 $(STAGES)/5_3_eco.spef: $(STAGES)/5_2_route.odb $(call stamped,flow/eco_extract.tcl $(ROUTE_LOADER)) $(LOADER)
 	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$< FLOW_SDC=constraints/flow.sdc FLOW_OUTPUT=$@ FLOW_CLOCK_TREE_BUILT=1 \
 		$(OPENROAD) -log $(LOGS)/5_3_eco_extract.log flow/eco_extract.tcl
-$(eval $(call stage,5_3_eco,$(STAGES)/5_2_route.odb,eco,$(ROUTE_LOADER),FLOW_REPORTS=$(REPORTS)/eco FLOW_SPEF=$(STAGES)/5_3_eco.spef,$(ROUTE_CORES)))
-$(STAGES)/5_3_eco.odb: $(STAGES)/5_3_eco.spef
+# A routing attempt that stops on a pin without access adds its cell to the stage's stuck list,
+# and the stage runs afresh with that cell's nets rerouted too, three attempts at most.
+$(STAGES)/5_3_eco.odb: $(STAGES)/5_2_route.odb $(STAGES)/5_3_eco.spef $(call stamped,flow/eco.tcl $(ROUTE_LOADER)) $(LOADER)
+	@mkdir -p $(STAGES) $(LOGS)
+	@rm -f $@.stuck
+	@for attempt in 1 2 3; do \
+		FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$(STAGES)/5_2_route.odb FLOW_SDC=constraints/flow.sdc FLOW_OUTPUT=$@ \
+			FLOW_REPORTS=$(REPORTS)/eco FLOW_SPEF=$(STAGES)/5_3_eco.spef \
+			openroad -no_init -exit -threads $(ROUTE_CORES) -log $(LOGS)/5_3_eco_$$attempt.log flow/eco.tcl \
+			&& { cp $(LOGS)/5_3_eco_$$attempt.log $(LOGS)/5_3_eco.log; exit 0; }; \
+		stuck=$$(cat $@.stuck 2>/dev/null | wc -l); \
+		if [ $$stuck -lt $$attempt ]; then echo "eco: attempt $$attempt failed"; exit 1; fi; \
+		echo "eco: attempt $$attempt stopped on a pin without access, running again"; \
+	done; \
+	echo "eco: three attempts stopped on pins without access"; exit 1
 
 $(eval $(call stage,6_1_finish,$(STAGES)/5_3_eco.odb,finish,$(ROUTE_LOADER),FLOW_CLOCK_TREE_BUILT=1 FLOW_FINAL=$(FINAL)))
 

@@ -66,6 +66,24 @@ if {[llength $changed]} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
         }
     }
+
+    # Cells whose pins an earlier attempt of this stage left without access (DRT-1231) have
+    # their signal nets routed again too.
+    set stuck_file $::env(FLOW_OUTPUT).stuck
+    if {[file exists $stuck_file]} {
+        set handle [open $stuck_file]
+        set stuck_names [split [string trim [read $handle]] "\n"]
+        close $handle
+        foreach name $stuck_names {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "no cell $name, named in $stuck_file" }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set nets [$net getName] $net }
+            }
+        }
+        puts "eco: the nets of [llength $stuck_names] cell(s) left without pin access earlier are routed again too"
+    }
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
@@ -73,31 +91,25 @@ if {[llength $changed]} {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-# A pin that still has no access point stops the router with DRT-1231. The nets on that
-# pin's cell lose their wires and the route runs again, at most three times. The error
-# returned to Tcl is the bare code, so the pin is read from the router's own output.
+# A pin that still has no access point stops the router with DRT-1231. Routing again in the
+# same session after that failure left about 20,000 violations in run 17, so the stage stops
+# instead, adds the cell to its stuck list and is run afresh by make (at most three times).
+# The error returned to Tcl is the bare code, so the pin is read from the router's output.
 if {[llength $changed]} {
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {$attempt == 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $output -> stuck]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {![regexp {Pin (\S+)/\S+ does not have access point} $output -> stuck]} {
             error "ECO routing failed: $message"
         }
         # The database keeps the escapes of the Verilog names (u_lane\[2\]...).
-        set inst [$block findInst $stuck]
-        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $stuck]] }
-        if {$inst eq "NULL"} { error "ECO routing failed on unknown instance $stuck: $message" }
-        puts "eco: no access point on $stuck, its nets are routed again (attempt $attempt)"
-        global_route -start_incremental
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        global_route -end_incremental
+        if {[$block findInst $stuck] eq "NULL"} { set stuck [string map {\\ {}} $stuck] }
+        if {[$block findInst $stuck] eq "NULL"} { error "ECO routing failed on unknown cell $stuck: $message" }
+        set handle [open $::env(FLOW_OUTPUT).stuck a]
+        puts $handle $stuck
+        close $handle
+        error "ECO routing stopped: no access point on $stuck (DRT-1231), added to the stuck list"
     }
 }
 if {![design_is_routed]} {
