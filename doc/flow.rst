@@ -6,7 +6,7 @@ Synthesis runs in OpenROAD-flow-scripts (ORFS) with our own settings, and
 every later stage is one of our own OpenROAD scripts in ``flow/``, which reads
 the previous stage's database and writes its own under
 ``build/flow/stages``. The stages are floorplan, taps, power grid, scan swap,
-global and detailed placement, scan stitching, clock tree, global and
+global placement, spare cells, detailed placement, scan stitching, clock tree, global and
 detailed routing, ECO and finish, followed by GDS. After each main stage a
 gate report judges setup slack and the SLVT share. The technology setup,
 the cell lists, the per-layer RC and the gates are the same for any block on
@@ -486,6 +486,50 @@ against the 10 ps margin) and raised the tree gate's slack from +21.4 to
 +56.3 ps. A block keeps the step and its 90 ps bound, which is above every
 gate of the tree and global routing at this period; at another period the
 bound follows the tree gate.
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` (``make spares``) reads the global placement
+(``3_1_gplace.odb``) and writes ``3_1_spares.odb`` with the spare groups of
+the specification's section Spare cells, and a plan beside it
+(``3_1_spares.odb.spares``: group, name, function, master and place of every
+spare and tie). Detailed placement then legalizes the spares with the rest,
+so it is the stage that gives them their final places. The grid pitch, the
+fill a tile needs, the clearance from the macros and the group's cells are
+set at the top of the script.
+
+The stage places each group's cells side by side on the row at its site and
+leaves the overlaps to legalization. On run 17, detailed placement moved no
+cell more than 0.9 um and lengthened the wires by 1%, as before. The groups
+follow the cells of the global placement, so another block gets a grid that
+fits its own logic without a setting.
+
+A few things in OpenROAD shaped the script:
+
+- ``global_connect`` skips ``dont_touch`` instances (ODB-0383), so the spares'
+  supplies are connected before they are marked, and the later stages'
+  ``global_connect`` print a warning for each spare and connect nothing new.
+- An instance on a ``dont_touch`` net cannot be disconnected or removed
+  (ODB-0372). The tie nets are ``dont_touch``, so an ECO that takes a spare
+  must clear the net's flag first.
+- The spare flop is left free of ``dont_touch``, because the tree builder
+  stops on a ``dont_touch`` flop. Nothing in the flow resizes it, since it is
+  on no timed path, and the spare check would see it if anything did.
+- Scan stitching and the scan trace skip instances named ``spare_g*`` and
+  count them. A spare flop found on a chain fails the scan check.
+
+``make check-spares`` (``scripts/check_spares.tcl``) holds a database to the
+plan: every spare present with its planned master, placed outside the macro
+halos, gates and ties ``dont_touch`` and flops not, inputs on the group's tie
+and outputs unloaded, and no spare that the plan does not list. It prints the
+count by function and, for each unit, how many groups lie within 25 um of its
+registers and what share of its registers has one. With ``CHECK_USED`` it
+takes a list of spares that a functional ECO has used, whose pins may then
+leave the tie. ``make check-spares-bad`` resizes one spare, removes another
+and clears the flag of a third (``tests/cases/spares_disturbed.tcl``) and
+passes only if the check names all three. CI runs both on the stitched
+database, and the own checks run the first on the final one.
 
 What a block sets and what it keeps
 -----------------------------------
