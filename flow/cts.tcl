@@ -89,8 +89,10 @@ trim_hold_buffers 10 90
 # Hold buffers land on paths that the setup repair had already brought to its margin: on run
 # 10's stitched database, eleven bank-read to lane paths fell to +39.6 ps, short of the tree
 # gate. Sizing, pin swaps and Vt swaps alone bring them back, and a last
-# hold pass mends the few hold endpoints that the sizing moves.
-repair_timing -setup -setup_margin 75 -sequence "sizeup,swap,vt_swap"
+# hold pass mends the few hold endpoints that the sizing moves. This pass aims 20 ps past the
+# first: in run 17 two hold buffers on a bank-read register's output, shared with a lane
+# path, left that path at +76.6 ps here and +55.5 ps in the tree gate's report.
+repair_timing -setup -setup_margin 95 -sequence "sizeup,swap,vt_swap"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
