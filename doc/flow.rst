@@ -514,15 +514,22 @@ A few things in OpenROAD shaped the script:
   (ODB-0372). The tie nets are ``dont_touch``, so an ECO that takes a spare
   must clear the net's flag first.
 - The spare flop is left free of ``dont_touch``, because the tree builder
-  stops on a ``dont_touch`` flop. Nothing in the flow resizes it, since it is
-  on no timed path, and the spare check would see it if anything did.
+  stops on a ``dont_touch`` flop. Nothing in the flow resizes it, since its
+  data input is constant, and the spare check would see it if anything did.
+- The spare flop's clock goes on the ``clk`` port's net, so that the tree
+  builder gives it a leaf. With its clock on the tie (run 17), the sign-off
+  check of constraints failed all 67 of them ("67 register clock pins have
+  no clock"), and the structure check listed their clock pins as undriven.
 - Scan stitching and the scan trace skip instances named ``spare_g*`` and
-  count them. A spare flop found on a chain fails the scan check.
+  count them. A spare flop found on a chain fails the scan check, and the
+  scan simulation gives the spare flops the kit's model without the capture
+  probe, since they are clocked but on no chain.
 
 ``make check-spares`` (``scripts/check_spares.tcl``) holds a database to the
 plan: every spare present with its planned master, placed outside the macro
-halos, gates and ties ``dont_touch`` and flops not, inputs on the group's tie
-and outputs unloaded, and no spare that the plan does not list. It prints the
+halos, gates and ties ``dont_touch`` and flops not, inputs on the group's tie,
+a flop's clock on a clock net, outputs unloaded, and no spare that the plan
+does not list. It prints the
 count by function and, for each unit, how many groups lie within 25 um of its
 registers and what share of its registers has one. With ``CHECK_USED`` it
 takes a list of spares that a functional ECO has used, whose pins may then

@@ -443,10 +443,12 @@ registers have a group within 25 um (the spare check's table).
 
 The gates and ties are ``dont_touch``, so repair, legalization and the tree
 leave them as placed. The spare flop is not, because the tree builder stops
-on a ``dont_touch`` flop. Its clock, data, scan input and scan enable are on
-the tie, so it is on no scan chain and no clock tree, and the scan check
-counts it apart. A spare flop that an ECO takes must be joined to a leaf of
-the tree by hand. Every spare output is left open until an ECO uses it.
+on a ``dont_touch`` flop. Its data, scan input and scan enable are on the
+tie, and its clock is on the ``clk`` port's net when the spares are placed,
+so the tree gives it a leaf like any ungated register. Sign-off requires a
+clock on every register clock pin, so a flop with its clock on the tie
+would fail it. The spare flops are on no scan chain, and the scan check
+counts them apart. Every spare output is left open until an ECO uses it.
 
 Size
 ----

@@ -6,8 +6,10 @@
 # of a macro, so none lands in a macro's halo (2 um for the taps, 1 um for the grid).
 # Each group has its own TIELO cell, which holds every input of the group low. The gates and
 # the tie are dont_touch, so that repair leaves them; the spare scan flop is not, since a
-# dont_touch flop stops the tree builder, and it stays off the chains and off the tree: its
-# CLK, D, SI and SE are on the tie. Detailed placement then legalizes the groups.
+# dont_touch flop stops the tree builder. The flop's D, SI and SE are on the tie, and its CLK
+# on the clock port's net, so the tree builder gives it a leaf like any ungated register:
+# sign-off requires every register clock pin to have a clock, and failed the 67 spare flops of
+# run 17, whose CLK was on the tie. Detailed placement then legalizes the groups.
 # The plan goes to FLOW_OUTPUT.spares, one line a cell, for scripts/check_spares.tcl.
 
 source flow/load.tcl
@@ -33,11 +35,15 @@ set group_cells {
     sdff  SDFHx1_ASAP7_75t_L   1
 }
 set tie_master TIELOx1_ASAP7_75t_L
+set clock_port clk
 
 foreach {function master count} $group_cells {
     if {[$db findMaster $master] eq "NULL"} { error "spares: no master $master" }
 }
 if {[$db findMaster $tie_master] eq "NULL"} { error "spares: no master $tie_master" }
+set clock_bterm [$block findBTerm $clock_port]
+if {$clock_bterm eq "NULL" || [$clock_bterm getNet] eq "NULL"} { error "spares: no net on port $clock_port" }
+set clock_net [$clock_bterm getNet]
 
 set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -176,8 +182,12 @@ foreach site $sites {
         for {set k 0} {$k < $count} {incr k} {
             set inst [odb::dbInst_create $block [$db findMaster $master_name] "${group}_${function}_$k"]
             foreach mterm [[$inst getMaster] getMTerms] {
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
-                [$inst findITerm [$mterm getName]] connect $tie_net
+                if {[$mterm getIoType] ne "INPUT"} continue
+                if {[$mterm getSigType] eq "CLOCK"} {
+                    [$inst findITerm [$mterm getName]] connect $clock_net
+                } elseif {[$mterm getSigType] eq "SIGNAL"} {
+                    [$inst findITerm [$mterm getName]] connect $tie_net
+                }
             }
             lappend members [list $function $inst]
         }

@@ -109,9 +109,16 @@ dict for {name entry} $plan {
     }
     if {[lsearch -exact $used $name] >= 0} continue
 
-    # An unused spare: inputs on its group's tie, outputs free
+    # An unused spare: inputs on its group's tie, a flop's clock on a clock net, outputs free
     foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] eq "CLOCK"} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                miss "$name/[$mterm getName] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not a clock net"
+            }
+            continue
+        }
         if {[$mterm getSigType] ne "SIGNAL"} continue
         set net [$iterm getNet]
         if {[$mterm getIoType] eq "INPUT"} {

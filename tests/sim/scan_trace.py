@@ -377,9 +377,13 @@ def main():
 
     def rename(match):
         model = renamed.get(match.group(2), match.group(2))
-        place = on_chain.get(match.group(3).strip().rstrip("(").strip())
+        name = match.group(3).strip().rstrip("(").strip()
+        place = on_chain.get(name)
         if place and model.startswith("scan_flop_"):
             model += f" #(.CHAIN({place[0]}), .PLACE({place[1]}))"
+        elif model.startswith("scan_flop_") and is_spare(name.lstrip("\\")):
+            # A spare flop is clocked but on no chain: the kit's own model, without the probe
+            model = stem_of(match.group(2)) + "_ASAP7_75t_R"
         return match.group(1) + model + match.group(3)
 
     sim = re.sub(r"^(\s+)(\w+)(\s+(?:\\\S+\s|\w+)\s*\()", rename, text, flags=re.M)
