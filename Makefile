@@ -261,4 +261,4 @@ own-checks:
 
 $(FINAL)/6_final.odb: $(STAGES)/6_1_finish.odb
 
-include mk/sim_checks.mk mk/views.mk mk/rc.mk
+include mk/sim_checks.mk mk/views.mk mk/rc.mk mk/functional_eco.mk
