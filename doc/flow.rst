@@ -538,6 +538,68 @@ and clears the flag of a third (``tests/cases/spares_disturbed.tcl``) and
 passes only if the check names all three. CI runs both on the stitched
 database, and the own checks run the first on the final one.
 
+Functional ECO in the metal layers
+----------------------------------
+
+A change found after the base layers are made goes in as a patch in
+``eco/`` and a metal-only ECO on the base's final database, using the spare
+cells. ``rtl/``, ``model/`` and ``tb/`` keep the base release's sources, so
+``make`` still rebuilds the base. The stages are in ``mk/functional_eco.mk``:
+
+===================  =================================================================
+Target               What it does
+===================  =================================================================
+``eco-source``       Copies the sources to ``build/eco/src`` and applies the patches
+``eco-synth``        Runs the project's own synthesis in the copy, which gives the new
+                     netlist (``files.synth`` of the ECO's sign-off configuration)
+``eco-patch``        Finds the points whose function changed and writes the patch plan
+``eco-apply``        Rewires the spares on a copy of the final database and routes the
+                     changed nets (``build/eco/final/6_final.odb``)
+``eco-gds``          Writes the GDS of the ECO database
+``eco-report``       The final stage report on the ECO database, with the paths into
+                     the changed registers
+``eco-compare``      Nets, spares and the layers whose shapes changed, for the record
+===================  =================================================================
+
+``flow/functional_eco_patch.py`` compares the new netlist with the base
+layout's, with registers, inputs and macro outputs as cut points. Random
+patterns come first, and ABC's ``cec`` then finds every difference with a
+counterexample. Random patterns alone missed erratum 1, whose write of 0
+occurs about once in 130,000 patterns. Points that already differ between
+the base netlist and its layout (the scan outputs) are left out. For each
+changed register the new netlist's fan-in cone is taken back to nets that
+the layout already has, directly or inverted, and only the rest becomes new
+logic. That logic is mapped by Yosys and ABC onto a run-time Liberty file
+with the spare cells alone, each gate is assigned to the free spare of its
+master nearest its pins, and the patch is proved equal to the new netlist
+before the plan is written. The old driver of a changed register stays
+placed, with its inputs on the nearest group's tie net.
+
+``flow/functional_eco_apply.tcl`` takes the flags off the spares and their
+tie nets, makes the plan's pin edits, sets the flags again, destroys the
+wires of the nets whose pins changed, and routes them with
+``global_route -start_incremental`` and ``-end_incremental`` and
+``detailed_route``. The changed nets get no global-route capacity on M5 to
+M7, so that their guides stay on M1 to M4.
+
+The ECO's sign-off configuration (``signoff/bipred_search_eco.toml``) has
+the same limits as the base, its own design file for the patched copy, a
+``[frozen]`` table whose start is the base's final database and which keeps
+``base_layers``, ``pins`` and ``outline``, and goals of zero cells added,
+removed, resized and moved. The frozen check is the sign-off's own: the
+compare target only records what the router touched.
+
+Erratum 1 on run 17's final database took four spares of group g000 (an
+``INVx2``, a ``NOR2xp67``, an ``AOI21xp5`` and an ``OAI21xp5``) and left one
+``AO21x1`` dead. No cell changed, setup at SS went from +59.6 to +60.3 ps and
+hold stayed at +28.0 ps. Fourteen nets changed their pins, but 39 were
+rerouted. The detailed router also rewired 26 nets that the ECO did not
+touch, clock trunks among them, so M1 to M6 and V1 to V5 changed while M7
+to M9 and the vias above V5 did not. A sign-off run of the logic group on
+that database passed equivalence with the new netlist and the frozen check.
+To hold M5 and M6 as well, the held nets would have to be made special
+nets, as ``signoff help closing`` describes, and this was not tried.
+
 What a block sets and what it keeps
 -----------------------------------
 
