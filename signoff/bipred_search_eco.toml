@@ -61,13 +61,6 @@ what = "unread_input"
 names = ["md_req_data[72]", "md_req_data[73]", "md_req_data[74]", "md_req_data[75]", "md_req_data[76]", "md_req_data[77]", "md_req_data[78]", "md_req_data[79]", "md_req_data[80]", "md_req_data[81]", "md_req_data[82]", "md_req_data[83]", "md_req_data[84]", "md_req_data[85]", "md_req_data[86]", "md_req_data[87]", "md_req_data[88]", "md_req_data[89]", "md_req_data[90]", "md_req_data[91]", "md_req_data[92]"]
 reason = "reserved and ignored in every kind of request beat (interface, section Request)"
 
-# The spare flops' clock pins are held low by their group's tie cell until an ECO joins one to a
-# leaf of the tree (specification, section Spare cells).
-[[allow]]
-what = "undriven"
-names = ["spare_g*_sdff_0.CLK"]
-reason = "spare flops, off the clock tree and the scan chains, with clock, data, scan input and scan enable on their group's tie cell"
-
 # Crossings between clk and ring_clk, all inside config_sync
 [[crossing]]
 scheme = "synchroniser"
