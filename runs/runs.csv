@@ -96,3 +96,11 @@ run16,cts,65.2,0.0,26.5,,,10462.2,2421d26,"clock buffer at the clk pin; 1490 hol
 run16,grt,71.3,0.0,27.3,0.00%,,10469.6,2421d26,"54 hold buffers (9 trimmed); gate +56.6 met"
 run16,route,68.2,0.0,26.6,,0,10469.6,2421d26,"gate 0 met; ECO added 15 hold buffers and 2 slew buffers"
 run16,final,68.8,0.0,26.6,,0,10470.8,2421d26,"89225 cells, SLVT 7.3%; SIGNOFF PASS (29 checks, lock and rebuilt among them); setup +68.8 ps at SS, hold +10.0 ps at FF; check-rc +0.46%, 65.0%, 3.1 ps; check-timing-model passed (largest port difference 6.4 ps); final netlist equal to run 15's"
+run17,cts,55.5,0.0,26.4,,,10559.1,82abe95,"spare cells: 67 groups, 871 spares and 67 ties after global placement (seeded from run 16 up to global placement); 1509 hold buffers in the tree database (the log's 710 is the last pass alone); gate +56.6 missed on a lane path behind two shared hold buffers"
+run17,grt,72.7,0.0,27.1,0.00%,,10566.4,82abe95,"54 hold buffers; gate +56.6 met"
+run17,route,59.1,0.0,26.0,,0,10566.4,af5039b,"ECO stopped twice on DRT-1231 (u_lane[2].residual[73] SI); the in-session retry left 19992 violations; a fresh second attempt with the stuck cell's nets rerouted routed clean (28b53a4)"
+run17,final,59.6,0.0,28.0,,0,10568.0,28b53a4,"90181 cells, SLVT 7.2%; check-timing-model passed; scan check passed with 67 spare flops off the chains; check-rc 64.6%; no sign-off run"
+run19,cts,67.2,0.0,26.4,,,10563.5,57bf841,"last setup pass of the tree at 95 ps (seeded from run 17 up to stitching); gate +56.6 met"
+run19,grt,72.5,0.0,26.9,0.00%,,10571.4,57bf841,"gate +56.6 met; later stages not used"
+run20,cts,55.9,0.0,26.5,,,10575.3,31a553a,"spare flops clocked from the clk port's net (seeded from run 16 up to global placement); 1583 hold buffers; gate +56.6 missed on md_res_ready behind two hold buffers, the stage's port-budget reference register differing from the gate's"
+run20,grt,75.9,0.0,26.5,0.00%,,10582.7,31a553a,"gate +56.6 met; stopped after global routing"
