@@ -43,6 +43,35 @@ timing view is timed at the top as the block times itself
 (`runs/run15_clock_pin_buffer.rst`), and the views that follow from it.
 Release 1.0 is 8c05eee (tagged `v1.0`, run 12).
 
+## Since release 1.2 (not released)
+
+The main branch carries two pieces of work that are not released yet.
+
+- **Spare cells in the base layers (toward release 1.3).** A stage after
+  global placement (`flow/spares.tcl`, specification section Spare cells)
+  places 67 groups of 13 spare gates with their own tie cell on a 20 um grid,
+  871 spares or about 1% of the standard cells, and every unit's registers
+  have a group within 25 um. `make check-spares` holds the final database to
+  the plan. The tree gate is open with spares: +55.9 ps against +56.6 ps in
+  run 20 (`runs/run17_spare_cells.rst`), so no release run of 1.3 was made.
+  Commit 82aa836, whose message calls it the release 1.3 commit, was not
+  released: its release run (run 18) was stopped when run 17's tree gate was
+  found short.
+- **A metal-only functional ECO (toward release 1.4).** Erratum 1 of the
+  specification (a ring write of 0 to VIEW stores 1) is a patch in `eco/`
+  for a copy of the sources, with its own testbench case, and
+  `mk/functional_eco.mk` carries it into the base's final database on spare
+  cells alone, with its own sign-off configuration
+  (`signoff/bipred_search_eco.toml`, with a `[frozen]` table). On run 17's
+  final database it took four spares, changed no cell, kept M7 to M9 as
+  they were and passed the sign-off equivalence and frozen checks (flow
+  document, section Functional ECO in the metal layers). It is not yet part
+  of `make signoff`.
+
+`views/` holds release 1.2's views. With the present flow, `make signoff`
+would fail the rebuilt check against them, and the tree gate, until a views
+run of the present flow is committed.
+
 ## Targets and results
 
 | Target | Limit | Run 16 (release 1.2, 2421d26) | Run 14 (release 1.1, 6a9caf3) |
@@ -82,7 +111,8 @@ The RTL was frozen at 4e8b6ec. Since then it changed once, for reasons from
 the synthesis gate report: the md_ ports are registered at the pins by
 half-rate slices (`rtl/input_slice.sv`, `rtl/output_slice.sv`), as the
 interface document now says (943e431). Any further RTL change needs a reason
-from a report, a review finding or a failing test.
+from a report, a review finding or a failing test. Erratum 1 changes no file
+in `rtl/`: it is a patch in `eco/` that make applies to a copy.
 
 ## Use
 
@@ -97,9 +127,10 @@ report (floorplan, four-state reset, utilization, SLVT share, scan shift on
 the stitched placement), and `signoff run --early` on the placed database.
 
 `make signoff` runs every stage from a clean checkout to GDS, the stage
-gates, the hand-off views, the whole `signoff run` and our own checks on the
-final database; our own checks run whatever the sign-off run gives, each of
-them even when another fails, and the target fails if anything failed. Single stages are `make synth`, `floorplan`, `tap`, `pdn`,
+gates beside the hand-off views, and the whole `signoff run` beside our own
+checks on the final database; our own checks run whatever the sign-off run
+gives, each of them even when another fails, and the target fails if
+anything failed. Single stages are `make synth`, `floorplan`, `tap`, `pdn`,
 `scan`, `gplace`, `dplace`, `stitch`, `cts`, `grt`, `route`, `eco`, `finish`
 and `gds`. Each saves a database under `build/flow/stages`, and a stage is
 redone only when the content of its inputs changes. The gates are
@@ -112,10 +143,18 @@ in an OpenROAD session of its own, from `constraints/views.sdc`, which drops
 the drive cells), and the SDC of each mode.
 
 Our own checks are `check-floorplan`, `check-four-state`, `check-bench-bad`,
-`check-scan`, `check-utilization`, `check-slvt`, `check-rc`,
+`check-scan`, `check-utilization`, `check-slvt`, `check-spares`, `check-rc`,
 `check-timing-model` and `check-abstract`, each with a `-bad` target (or
 bad cases) that runs it on a broken input from `tests/cases` and passes only
-if the check fails for the expected reason.
+if the check fails for the expected reason. The scan bench also asserts the
+condition behind the flow's multicycle on the test pins (every change of
+`scan_enable` or `test_mode` lies between `clk` edges at least ten core
+periods apart), and `check-scan-assert-bad` adds a `clk` edge a core period
+before capture and must fail on that line alone.
+
+The functional ECO's stages are `eco-source`, `eco-synth`, `eco-patch`,
+`eco-apply`, `eco-gds`, `eco-report` and `eco-compare` (outputs under
+`build/eco`), on the base's final database.
 
 The hand-off views of the release are committed in `views/` (LEF abstract, and
 Liberty models at SS, TT and FF, each with an `_early` view of minimum delays
@@ -161,8 +200,26 @@ Closed, on run 16 (the release run at 2421d26):
 - The flow hand-over: `doc/flow.rst`, the technology settings split from the
   block's own, and the satd_lane reuse trial (`runs/reuse_satd_lane.rst`).
 - `.ci/run` passed from a clean clone with an empty HOME at 77fe039
-  (release 1.2's README and notes) in 87 minutes; later commits change only
-  run records and this README.
+  (release 1.2's README and notes) in 87 minutes. It was not run on the
+  present main branch, whose CI also runs the spare stage and check, and a
+  second scan simulation for the assertion's bad case (about 20 minutes).
+
+On the main branch since release 1.2 (runs 17 to 20, seeded builds, not
+release runs; `runs/run17_spare_cells.rst`):
+- Spare cells: 871 spares in 67 groups, `check-spares` passing on the tree's
+  database with every spare flop clocked, and its bad case failing on all
+  three disturbed spares; the eight chains unchanged, with the spare flops
+  off them.
+- The hold-buffer counts: the hold repair restarts its count with each pass
+  and logs only the last (710 printed where 1,520 went in), so the records
+  and the flow document now count the database.
+- The ECO stage's DRT-1231: the stage now stops, lists the cell, and make
+  runs it afresh with that cell's nets rerouted; run 17's second attempt
+  routed clean.
+- Erratum 1 and its testbench case: the case fails on release 1.2's RTL
+  (VIEW reads 0 after a write of 0) and passes on the patched copy with
+  every run; coverage 99.5% of lines and 97.8% of branches, mutants 96.7%
+  (control 95.0%) on the patched copy.
 
 Open (also in `signoff/pending` under the key `flow`):
 - RC correlation, long nets: 65.0% of 6,450 nets within 15% against 90%. One
@@ -172,7 +229,19 @@ Open (also in `signoff/pending` under the key `flow`):
   fit to the detailed route's own lengths each fall short.
 
 Open in the README only:
-- Size: about 89,000 cells against the planned 50,000, at three lanes.
+- The tree gate with spare cells: +55.9 ps against +56.6 ps (run 20). The
+  tree stage picks the port budgets' reference register once the tree is
+  built and cannot read the constraints again, while the gate's report
+  picks another on the finished tree, which arrives 48.7 ps later than the
+  `md_res_ready` slice register behind two hold buffers.
+- Release 1.3 (base with spares): no views run and no release run of the
+  present flow. The routed and final gates and the sign-off run were last
+  taken on run 17, whose spare flops were not clocked (+59.1 and +59.6 ps).
+- Release 1.4 (erratum 1 by a metal-only ECO): not in `make signoff`, no
+  release run; the ECO's detailed route also rewired 26 untouched nets, so
+  M1 to M6 and V1 to V5 changed; the spare flops and the ECO's handling of
+  DRT-1231 in its own route are untested.
+- Size: about 90,000 cells against the planned 50,000, at three lanes.
 - `signoff run --release`, not run while an item is open.
 
 Known weaknesses of our own checks:
@@ -187,8 +256,14 @@ Known weaknesses of our own checks:
   (the same one for both; their difference is what it judges).
 - The timing model check compares func mode at SS and FF only; TT and the
   shift mode are not compared.
-- The flow-mode multicycle on `scan_enable` and `test_mode` to `clk`
-  registers has a written reason and no testbench assertion.
+- The scan bench's assertion for the test-pin multicycle checks the gaps
+  between `clk` edges around each change, but its stimulus changes
+  `scan_enable` 8 ns after a `clk` edge, where the flow SDC's input delay is
+  377 ps, and `test_mode` never changes in it (0 changes checked).
+- The scan bench's count of unknown D values at capture depends on an
+  Icarus 13 fault (`$isunknown` on a variable-indexed element of an
+  unpacked array), seen in the bad case's build; pass and fail are not
+  affected.
 - The gate checks that catch the clock-gate mutants run in an extra bench,
   which does not count at a release; two surviving mutants (bit 17 of the
   group being read, the status shadow ignoring its acknowledge) are argued
