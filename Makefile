@@ -112,7 +112,9 @@ $(eval $(call stage,3_3_stitch,$(STAGES)/3_2_dplace.odb,scan_stitch,))
 ROUTE_LOADER := flow/load_route.tcl flow/layer_rc.tcl flow/trim_hold.tcl
 ROUTE_ENV = FLOW_REPORTS=$(REPORTS)/$(1)
 $(eval $(call stage,4_1_cts,$(STAGES)/3_3_stitch.odb,cts,$(ROUTE_LOADER)))
-$(eval $(call stage,5_1_grt,$(STAGES)/4_1_cts.odb,grt,$(ROUTE_LOADER),FLOW_REPORTS=$(REPORTS)/grt))
+# The last setup pass of the tree, on the finished tree in a session of its own
+$(eval $(call stage,4_2_cts_setup,$(STAGES)/4_1_cts.odb,cts_setup,$(ROUTE_LOADER)))
+$(eval $(call stage,5_1_grt,$(STAGES)/4_2_cts_setup.odb,grt,$(ROUTE_LOADER),FLOW_REPORTS=$(REPORTS)/grt))
 $(eval $(call stage,5_2_route,$(STAGES)/5_1_grt.odb,drt,$(ROUTE_LOADER),FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(REPORTS)/route,$(ROUTE_CORES)))
 
 # ECO on the routed database, from its own extraction
@@ -148,7 +150,7 @@ gplace: $(STAGES)/3_1_gplace.odb
 spares: $(STAGES)/3_1_spares.odb
 dplace: $(STAGES)/3_2_dplace.odb
 stitch: $(STAGES)/3_3_stitch.odb
-cts: $(STAGES)/4_1_cts.odb
+cts: $(STAGES)/4_2_cts_setup.odb
 grt: $(STAGES)/5_1_grt.odb
 route: $(STAGES)/5_2_route.odb
 eco: $(STAGES)/5_3_eco.odb
@@ -169,7 +171,7 @@ endef
 $(eval $(call report,synth,$(NETLIST),0.20,FLOW_SCAN_SWAP=1))
 $(eval $(call report,gplace,$(STAGES)/3_1_gplace.odb,0.12))
 $(eval $(call report,dplace,$(STAGES)/3_2_dplace.odb,0.12))
-$(eval $(call report,cts,$(STAGES)/4_1_cts.odb,0.06,REPORT_TREE=1))
+$(eval $(call report,cts,$(STAGES)/4_2_cts_setup.odb,0.06,REPORT_TREE=1))
 $(eval $(call report,grt,$(STAGES)/5_1_grt.odb,0.06,REPORT_TREE=1 REPORT_PARASITICS=global_routing))
 $(eval $(call report,route,$(STAGES)/5_2_route.odb,0.0,REPORT_TREE=1 REPORT_PARASITICS=extracted))
 $(eval $(call report,final,$(STAGES)/6_1_finish.odb,0.0,REPORT_TREE=1 REPORT_PARASITICS=extracted))

@@ -6,8 +6,8 @@ Synthesis runs in OpenROAD-flow-scripts (ORFS) with our own settings, and
 every later stage is one of our own OpenROAD scripts in ``flow/``, which reads
 the previous stage's database and writes its own under
 ``build/flow/stages``. The stages are floorplan, taps, power grid, scan swap,
-global placement, spare cells, detailed placement, scan stitching, clock tree, global and
-detailed routing, ECO and finish, followed by GDS. After each main stage a
+global placement, spare cells, detailed placement, scan stitching, clock tree, the tree's
+last setup pass, global and detailed routing, ECO and finish, followed by GDS. After each main stage a
 gate report judges setup slack and the SLVT share. The technology setup,
 the cell lists, the per-layer RC and the gates are the same for any block on
 this kit and clock, and they are what we hand over to the next block teams.
@@ -314,7 +314,7 @@ report-synth    sized netlist, scan twins   none                   ideal        
                 swapped in
 report-gplace   ``3_1_gplace.odb``          placement              ideal         12%        +113.2 ps     +70.4 ps
 report-dplace   ``3_2_dplace.odb``          placement              ideal         12%        +113.2 ps     +109.1 ps
-report-cts      ``4_1_cts.odb``             placement              propagated    6%         +56.6 ps      +15.9 ps
+report-cts      ``4_2_cts_setup.odb``       placement              propagated    6%         +56.6 ps      +15.9 ps
 report-grt      ``5_1_grt.odb``             global route           propagated    6%         +56.6 ps      +19.4 ps
 report-route    ``5_2_route.odb``           OpenRCX, via SPEF      propagated    0          0 ps          -26.8 ps
 report-final    ``6_1_finish.odb``          OpenRCX, via SPEF      propagated    0          0 ps          -26.8 ps
@@ -458,6 +458,18 @@ routing repaired hold there against a reference register picked without wires,
 which arrived early, and added 260 hold buffers on those paths. Once the stage
 reads the SDC again on its own parasitics (section Stage gates), it adds 30
 and the gate reads +73.8 ps (run 13).
+
+The tree's last setup pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/cts_setup.tcl`` (``4_2_cts_setup.odb``) reads the tree's database in a
+session of its own, reads the constraints on the finished tree, and sizes,
+swaps pins and swaps Vt to a 75 ps margin before a last hold pass. At the
+end of the tree stage's own session, its last setup pass had read the
+``md_res_ready`` port path at +95 ps while the gate's report on the same
+database read +55.9 ps, short of the gate (run 20). The fresh session read
++57.0 ps, and its pass brought the gate to +74.7 ps. Why the long session
+read those paths better was not found.
 
 Hold repair and its trim
 ~~~~~~~~~~~~~~~~~~~~~~~~
