@@ -192,20 +192,42 @@ view, while the gate's report on the finished tree picked
 48.7 ps after the capturing slice register. The stage reads its constraints
 once the tree is built and cannot read them again in the same session, so
 its repair after hold buffering sees the port paths against the first
-reference. This is the open item of release 1.3: the tree gate of the
-base layers with spares. Global routing, which reads the constraints on its
-own parasitics, met its gate at +75.9 ps in run 20.
+reference. Global routing, which reads the constraints on its own
+parasitics, met its gate at +75.9 ps in run 20.
+
+A fresh session on run 20's tree database (``flow/cts_setup.tcl``) read the
+constraints on the finished tree and reported +57.0 ps, close to the gate's
+figure, although it picked the same reference register as the tree stage.
+So the tree stage's long session, not the reference register, read the
+path too well; why was not found. Its sizing pass (75 ps margin, sizing, pin
+and Vt swaps, then a hold pass that added two buffers) took the gate to
++74.7 ps, with hold at +26.5 ps and SLVT 7.3%::
+
+    port budgets: reference u_lane[1].partial[7]$_DFFE_PP_/CLK for clk
+    wns_ps 74.7
+    gate cts: pass
+
+Since 3256273 that pass is a stage of its own (``4_2_cts_setup.odb``), which
+the tree gate and global routing read.
+
+Run 21
+------
+
+Run 21, a clone of 3256273 seeded with run 20's build up to the tree,
+started at 04:20 to route the present flow and write its views. It had not
+finished when this record was written.
 
 Not done
 --------
 
-The release run of 1.3 was not run: the tree gate is open (run 20, +55.9 ps
-against +56.6 ps). The views committed at 82aa836 were run 17's, from spare
+The release run of 1.3 was not run. The tree gate is met only by the probe
+on run 20's database (+74.7 ps); the present flow has not been routed to the
+end. The views committed at 82aa836 were run 17's, from spare
 flops with their clock on the tie, so they were not the views of the present
 flow either; ``views/`` holds release 1.2's views again, and the sign-off's
 rebuilt check will fail on them until a views run of the present flow is
-committed. Runs 17 to 20 were
+committed. Runs 17 to 21 were
 seeded with run 16's build up to global placement or stitching, and their
 figures are not those of a clean checkout. The routed and final gates and
 the sign-off run were not run on the present flow (run 20 stopped at global
-routing).
+routing, and run 21 was still running).

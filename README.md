@@ -52,8 +52,11 @@ The main branch carries two pieces of work that are not released yet.
   places 67 groups of 13 spare gates with their own tie cell on a 20 um grid,
   871 spares or about 1% of the standard cells, and every unit's registers
   have a group within 25 um. `make check-spares` holds the final database to
-  the plan. The tree gate is open with spares: +55.9 ps against +56.6 ps in
-  run 20 (`runs/run17_spare_cells.rst`), so no release run of 1.3 was made.
+  the plan. The tree gate with spares read +55.9 ps against +56.6 ps in run 20
+  (`runs/run17_spare_cells.rst`); the tree's last setup pass now runs in a
+  session of its own (`flow/cts_setup.tcl`), which took it to +74.7 ps on
+  run 20's database. The present flow has not been routed to the end, and
+  no release run of 1.3 was made.
   Commit 82aa836, whose message calls it the release 1.3 commit, was not
   released: its release run (run 18) was stopped when run 17's tree gate was
   found short.
@@ -229,11 +232,12 @@ Open (also in `signoff/pending` under the key `flow`):
   fit to the detailed route's own lengths each fall short.
 
 Open in the README only:
-- The tree gate with spare cells: +55.9 ps against +56.6 ps (run 20). The
-  tree stage picks the port budgets' reference register once the tree is
-  built and cannot read the constraints again, while the gate's report
-  picks another on the finished tree, which arrives 48.7 ps later than the
-  `md_res_ready` slice register behind two hold buffers.
+- The tree gate with spare cells: +55.9 ps against +56.6 ps in run 20, on
+  the `md_res_ready` port path, which the tree stage's own session had read
+  at +95 ps. A fresh session on that database read +57.0 ps, and its sizing
+  pass reached +74.7 ps; that pass is now its own stage, but the present
+  flow has not been run through routing (run 21 was running when this was
+  written). Why the long session reads the path better was not found.
 - Release 1.3 (base with spares): no views run and no release run of the
   present flow. The routed and final gates and the sign-off run were last
   taken on run 17, whose spare flops were not clocked (+59.1 and +59.6 ps).
