@@ -214,15 +214,22 @@ Run 21
 ------
 
 Run 21, a clone of 3256273 seeded with run 20's build up to the tree,
-started at 04:20 to route the present flow and write its views. It had not
-finished when this record was written.
+started at 04:20 to route the present flow and write its views. Its new
+stage gave the probe's figures exactly, and global routing met its gate
+with no overflow::
+
+    gate cts: pass      (wns_ps 74.7, hold_ps 26.5, slvt_pct 7.3)
+    gate grt: pass      (wns_ps 75.9, 98 hold buffers, 90,304 cells)
+
+It was in detailed routing when this record was written, and was stopped
+with the session, so its routed and final figures and its views do not
+exist.
 
 Not done
 --------
 
-The release run of 1.3 was not run. The tree gate is met only by the probe
-on run 20's database (+74.7 ps); the present flow has not been routed to the
-end. The views committed at 82aa836 were run 17's, from spare
+The release run of 1.3 was not run. On the present flow every gate up to
+global routing is met (run 21), but it has not been routed to the end. The views committed at 82aa836 were run 17's, from spare
 flops with their clock on the tie, so they were not the views of the present
 flow either; ``views/`` holds release 1.2's views again, and the sign-off's
 rebuilt check will fail on them until a views run of the present flow is

@@ -104,3 +104,5 @@ run19,cts,67.2,0.0,26.4,,,10563.5,57bf841,"last setup pass of the tree at 95 ps 
 run19,grt,72.5,0.0,26.9,0.00%,,10571.4,57bf841,"gate +56.6 met; later stages not used"
 run20,cts,55.9,0.0,26.5,,,10575.3,31a553a,"spare flops clocked from the clk port's net (seeded from run 16 up to global placement); 1583 hold buffers; gate +56.6 missed on md_res_ready behind two hold buffers, the stage's port-budget reference register differing from the gate's"
 run20,grt,75.9,0.0,26.5,0.00%,,10582.7,31a553a,"gate +56.6 met; stopped after global routing"
+run21,cts,74.7,0.0,26.5,,,10575.7,3256273,"the tree's last setup pass in its own session (4_2_cts_setup), seeded from run 20 up to the tree; gate +56.6 met"
+run21,grt,75.9,0.0,26.5,0.00%,,10583.0,3256273,"98 hold buffers, 90304 cells; gate +56.6 met; stopped in detailed routing at the end of the session"

@@ -54,9 +54,9 @@ The main branch carries two pieces of work that are not released yet.
   have a group within 25 um. `make check-spares` holds the final database to
   the plan. The tree gate with spares read +55.9 ps against +56.6 ps in run 20
   (`runs/run17_spare_cells.rst`); the tree's last setup pass now runs in a
-  session of its own (`flow/cts_setup.tcl`), which took it to +74.7 ps on
-  run 20's database. The present flow has not been routed to the end, and
-  no release run of 1.3 was made.
+  session of its own (`flow/cts_setup.tcl`), and run 21 met the tree gate
+  at +74.7 ps and the global-route gate at +75.9 ps with it. The present
+  flow has not been routed to the end, and no release run of 1.3 was made.
   Commit 82aa836, whose message calls it the release 1.3 commit, was not
   released: its release run (run 18) was stopped when run 17's tree gate was
   found short.
@@ -235,9 +235,10 @@ Open in the README only:
 - The tree gate with spare cells: +55.9 ps against +56.6 ps in run 20, on
   the `md_res_ready` port path, which the tree stage's own session had read
   at +95 ps. A fresh session on that database read +57.0 ps, and its sizing
-  pass reached +74.7 ps; that pass is now its own stage, but the present
-  flow has not been run through routing (run 21 was running when this was
-  written). Why the long session reads the path better was not found.
+  pass reached +74.7 ps. That pass is now its own stage, and run 21 met the
+  tree and global-route gates with it (+74.7 and +75.9 ps), but the present
+  flow has not been run through detailed routing. Why the long session
+  reads the path better was not found.
 - Release 1.3 (base with spares): no views run and no release run of the
   present flow. The routed and final gates and the sign-off run were last
   taken on run 17, whose spare flops were not clocked (+59.1 and +59.6 ps).
