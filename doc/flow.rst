@@ -529,7 +529,8 @@ A few things in OpenROAD shaped the script:
   stops on a ``dont_touch`` flop. Nothing in the flow resizes it, since its
   data input is constant, and the spare check would see it if anything did.
 - The spare flop's clock goes on the ``clk`` port's net, so that the tree
-  builder gives it a leaf. With its clock on the tie (run 17), the sign-off
+  builder gives it a leaf. The pin has the clock type in the LEF, so a loop
+  that ties the signal pins leaves it open, as in run 17, where the sign-off
   check of constraints failed all 67 of them ("67 register clock pins have
   no clock"), and the structure check listed their clock pins as undriven.
 - Scan stitching and the scan trace skip instances named ``spare_g*`` and

@@ -446,7 +446,7 @@ leave them as placed. The spare flop is not, because the tree builder stops
 on a ``dont_touch`` flop. Its data, scan input and scan enable are on the
 tie, and its clock is on the ``clk`` port's net when the spares are placed,
 so the tree gives it a leaf like any ungated register. Sign-off requires a
-clock on every register clock pin, so a flop with its clock on the tie
+clock on every register clock pin, so a flop whose clock is tied or open
 would fail it. The spare flops are on no scan chain, and the scan check
 counts them apart. Every spare output is left open until an ECO uses it.
 

@@ -9,7 +9,7 @@
 # dont_touch flop stops the tree builder. The flop's D, SI and SE are on the tie, and its CLK
 # on the clock port's net, so the tree builder gives it a leaf like any ungated register:
 # sign-off requires every register clock pin to have a clock, and failed the 67 spare flops of
-# run 17, whose CLK was on the tie. Detailed placement then legalizes the groups.
+# run 17, whose CLK was left open. Detailed placement then legalizes the groups.
 # The plan goes to FLOW_OUTPUT.spares, one line a cell, for scripts/check_spares.tcl.
 
 source flow/load.tcl

@@ -153,8 +153,9 @@ Sign-off on the spare flops
 A sign-off run of the ECO configuration on the ECO database built from run
 17's final one (logic, timing and layout groups) passed equivalence, the
 frozen check, every slack, corner and electrical item, placement, grid and
-routing, and failed two checks on the spare flops, whose clock was on the
-tie::
+routing, and failed two checks on the spare flops, whose clock pins were
+on no net at all: the spare stage tied only the pins of signal type, and a
+flop's clock pin has the clock type in the LEF::
 
     fail undriven: 67 undriven nets and pins not listed under [[allow]] what = "undriven": spare_g000_sdff_0.CLK, ...
     fail clock/func: 67 register clock pins have no clock: spare_g000_sdff_0/CLK, ...
@@ -165,7 +166,11 @@ failed them too. Since 31a553a the spare stage puts each spare flop's clock
 on the ``clk`` port's net, and the tree builder gives it a leaf. Its data,
 scan input and scan enable stay on the tie, and it stays off the chains.
 (The power and drop checks of that run stopped because the copy that it
-read had no testbench, which is not a finding.)
+read had no testbench, which is not a finding.) ``check-spares`` had passed
+run 17 because it, too, looked only at pins of signal type. It now wants a
+flop's clock on a clock net, and on run 17's stitched database it fails
+every spare flop (``spare_g000_sdff_0/CLK is on no net, not a clock net``,
+``runs/run17/excerpts.txt``).
 
 Run 20: clocked spare flops
 ---------------------------
@@ -225,12 +230,21 @@ It was in detailed routing when this record was written, and was stopped
 with the session, so its routed and final figures and its views do not
 exist.
 
+Reports and picture
+-------------------
+
+``runs/run17/excerpts.txt`` holds the gate lines, the spare check, the scan
+check's spare count and the sign-off lines quoted here.
+``runs/run17/routed.png`` is run 17's routed ECO database, drawn like the
+release pictures (``scripts/layout_picture.py`` with M1 to M3, their vias and
+the cell outlines hidden); the spares are too small to see at that scale.
+
 Not done
 --------
 
 The release run of 1.3 was not run. On the present flow every gate up to
 global routing is met (run 21), but it has not been routed to the end. The views committed at 82aa836 were run 17's, from spare
-flops with their clock on the tie, so they were not the views of the present
+flops with their clock pins unconnected, so they were not the views of the present
 flow either; ``views/`` holds release 1.2's views again, and the sign-off's
 rebuilt check will fail on them until a views run of the present flow is
 committed. Runs 17 to 21 were
