@@ -53,9 +53,9 @@ The main branch carries two pieces of work that are not released yet.
   871 spares or about 1% of the standard cells, and every unit's registers
   have a group within 25 um. `make check-spares` holds the final database to
   the plan. The tree gate with spares read +55.9 ps against +56.6 ps in run 20
-  (`runs/run17_spare_cells.rst`); the tree's last setup pass now runs in a
-  session of its own (`flow/cts_setup.tcl`), and run 21 met the tree gate
-  at +74.7 ps and the global-route gate at +75.9 ps with it. The present
+  (31a553a, `runs/run17_spare_cells.rst`); the tree's last setup pass now runs in a
+  session of its own (`flow/cts_setup.tcl`), and run 21 (3256273) met the
+  tree gate at +74.7 ps and the global-route gate at +75.9 ps with it. The present
   flow has not been routed to the end, and no release run of 1.3 was made.
   Commit 82aa836, whose message calls it the release 1.3 commit, was not
   released: its release run (run 18) was stopped when run 17's tree gate was
@@ -66,10 +66,14 @@ The main branch carries two pieces of work that are not released yet.
   `mk/functional_eco.mk` carries it into the base's final database on spare
   cells alone, with its own sign-off configuration
   (`signoff/bipred_search_eco.toml`, with a `[frozen]` table). On run 17's
-  final database it took four spares, changed no cell, kept M7 to M9 as
+  final database (82abe95 to 28b53a4, spare flops unclocked) it took four spares, changed no cell, kept M7 to M9 as
   they were and passed the sign-off equivalence and frozen checks (flow
   document, section Functional ECO in the metal layers). It is not yet part
   of `make signoff`.
+
+The figures of this section come from runs 17 to 21, seeded builds whose
+commits `runs/runs.csv` gives; those of the tables below are release 1.2's,
+from run 16 at 2421d26.
 
 `views/` holds release 1.2's views. With the present flow, `make signoff`
 would fail the rebuilt check against them, and the tree gate, until a views
