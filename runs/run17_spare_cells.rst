@@ -178,7 +178,10 @@ Run 20: clocked spare flops
 The same seed as run 17, from the spare stage on, at 31a553a's scripts,
 through global routing. Stitching gave the same eight chains and left the
 67 spare flops off them, and ``check-spares`` passed on the tree's
-database, with every spare flop's clock on a clock net. The tree took 1,583
+database, with every spare flop's clock on a clock net. The scan check on
+its stitched database, as CI runs it, passed with the clocked spare flops
+simulated by the kit's model (all eight chains, and the test-pin assertion
+with its smallest gap of 10.000 ns). The tree took 1,583
 hold buffers in one pass (11 trimmed).
 
 The tree gate missed again, at +55.9 ps, now on the ``md_res_ready`` port
