@@ -38,7 +38,14 @@ module config_sync (
     .q(ring_core_reset)
   );
 
-  assign config_send = config_pending & ~config_request & ~ring_config_acknowledge;
+  // No handshake starts while the core is in reset, and one that the core has
+  // not answered is withdrawn, so that the shadow of that moment is never
+  // staged after the release. The withdrawal reaches the core within 35 ns of
+  // the fall of rst_n, ahead of the earliest release at 50 ns.
+  logic config_withdraw;
+
+  assign config_send = config_pending & ~config_request & ~ring_config_acknowledge & ~ring_core_reset;
+  assign config_withdraw = config_request & ~ring_config_acknowledge & ring_core_reset;
 
   // Reset leaves a send pending, and the last core reset seen as high, so that
   // the registers go out again whichever reset is released last.
@@ -49,10 +56,11 @@ module config_sync (
       ring_core_reset_last <= 1'b1;
     end else begin
       ring_core_reset_last <= ring_core_reset;
-      config_pending <= ring_config_written | (ring_core_reset_last & ~ring_core_reset) | (config_pending & ~config_send);
+      config_pending <= ring_config_written | (ring_core_reset_last & ~ring_core_reset) | config_withdraw
+                        | (config_pending & ~config_send);
       if (config_send) begin
         config_request <= 1'b1;
-      end else if (ring_config_acknowledge) begin
+      end else if (ring_config_acknowledge | config_withdraw) begin
         config_request <= 1'b0;
       end
     end
