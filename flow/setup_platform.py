@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Run-time copy of the ASAP7 platform, with our own don't-use list and scan map."""
+"""Run-time copy of the ASAP7 platform, with its don't-use list made explicit and our scan map."""
 
 import argparse
+import fnmatch
 import gzip
 import os
 import re
@@ -53,15 +54,27 @@ def main():
                 sys.exit(f"expected one {group} {flavour} SS Liberty file, found {len(found)}")
             cells.update(read_cells(found[0]))
 
-    barred = []
+    # The platform's own list, as its config.mk sets it
+    config = target / "config.mk"
+    lines = config.read_text().splitlines()
+    settings = [line for line in lines if re.match(r"\s*export\s+DONT_USE_CELLS\s", line)]
+    if len(settings) != 2:
+        sys.exit(f"platform config.mk sets DONT_USE_CELLS on {len(settings)} lines, expected 2")
+    patterns = []
+    for line in settings:
+        patterns += re.sub(r"^\s*export\s+DONT_USE_CELLS\s*\+?=", "", line).split()
+    if not patterns:
+        sys.exit("platform config.mk sets an empty DONT_USE_CELLS")
+    platform_barred = {name for name in cells if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)}
+
+    # Flops: a flop stays only with a scan twin of the same edge, drive and output
     twins = []
+    own_barred = set()
     for name, pins in sorted(cells.items()):
         base = re.match(r"(\w+?)_ASAP7_75t_(\w+)$", name)
         if not base:
             continue
         stem, flavour = base.groups()
-
-        # Flops: keep only those with a scan twin of the same edge, drive and output
         if "DFF" in stem:
             flop = re.match(r"DFF([HL])QN?x(\d+)$", stem)
             twin = f"SDF{flop.group(1)}x{flop.group(2)}_ASAP7_75t_{flavour}" if flop else ""
@@ -70,36 +83,35 @@ def main():
                     and not pins & {"RESETN", "SETN"}:
                 twins.append((name, twin))
             else:
-                barred.append(name)
-            continue
+                own_barred.add(name)
 
-        # Weakest complex gates (xp33, xp25, xp2): the platform bars them for pin access,
-        # and we keep that bar. Stronger xp cells stay free.
-        if re.search(r"xp(33|25|2)$", stem):
-            barred.append(name)
-
-        # The resizer takes the HB delay cells for plain buffers, so they stay barred
-        # until hold repair frees them.
+        # The resizer takes the HB delay cells for plain buffers
         elif stem.startswith("HB"):
-            barred.append(name)
+            own_barred.add(name)
 
     if not twins:
         sys.exit("no flop with a scan twin found")
 
+    # Full scan needs the scan twins, and the lane and bank clock gates need the ICG cells
+    # that the flow sizes to their load (x1 to x5). The platform bars both with SDF* and ICG*.
+    lifted = {twin for _, twin in twins}
+    lifted |= {name for name in cells if re.match(r"ICGx[1-5]_ASAP7_75t_\w+$", name)}
+    missing = lifted - platform_barred
+    if missing:
+        sys.exit(f"cells to lift that the platform does not bar: {sorted(missing)}")
+    barred = sorted((platform_barred - lifted) | own_barred)
+
     (target / "dont_use.txt").write_text("\n".join(barred) + "\n")
     (target / "scan_twins.txt").write_text("".join(f"{flop} {scan}\n" for flop, scan in twins))
 
-    # Our list replaces the platform's, which bars the SDF and ICG cells that we need
-    config = target / "config.mk"
-    lines = config.read_text().splitlines()
-    kept = [line for line in lines if not re.match(r"\s*export\s+DONT_USE_CELLS\s", line)]
-    if len(lines) - len(kept) != 2:
-        sys.exit("platform config.mk no longer sets DONT_USE_CELLS on two lines")
+    # The explicit list replaces the platform's two lines
+    kept = [line for line in lines if line not in settings]
     kept.append("export DONT_USE_CELLS = $(shell cat $(PLATFORM_DIR)/dont_use.txt)")
     config.write_text("\n".join(kept) + "\n")
 
     print(f"platform copy: {target}")
-    print(f"barred cells: {len(barred)}, scan twins: {len(twins)}")
+    print(f"barred cells: {len(barred)} ({len(platform_barred)} by the platform, {len(lifted)} of them lifted, "
+          f"{len(own_barred - platform_barred)} added), scan twins: {len(twins)}")
 
 
 if __name__ == "__main__":

@@ -23,22 +23,26 @@ set macro_clearance 4.0
 
 # One group: spare masters and how many of each, with the function that the ECO looks for
 set group_cells {
-    nand2 NAND2xp5_ASAP7_75t_L 2
-    nor2  NOR2xp67_ASAP7_75t_L 2
+    nand2 NAND2x1_ASAP7_75t_L  2
+    nor2  NOR2x1_ASAP7_75t_L   2
     inv   INVx2_ASAP7_75t_L    2
-    aoi21 AOI21xp5_ASAP7_75t_L 1
-    oai21 OAI21xp5_ASAP7_75t_L 1
+    aoi21 AOI21x1_ASAP7_75t_L  1
+    oai21 OAI21x1_ASAP7_75t_L  1
     ao22  AO22x1_ASAP7_75t_L   1
-    xor2  XOR2xp5_ASAP7_75t_L  1
-    xnor2 XNOR2xp5_ASAP7_75t_L 1
+    xor2  XOR2x1_ASAP7_75t_L   1
+    xnor2 XNOR2x1_ASAP7_75t_L  1
     buf   BUFx2_ASAP7_75t_L    1
     sdff  SDFHx1_ASAP7_75t_L   1
 }
 set tie_master TIELOx1_ASAP7_75t_L
 set clock_port clk
 
+set dont_use_file [open $platform/dont_use.txt]
+set dont_use [split [string trim [read $dont_use_file]]]
+close $dont_use_file
 foreach {function master count} $group_cells {
     if {[$db findMaster $master] eq "NULL"} { error "spares: no master $master" }
+    if {$master in $dont_use} { error "spares: $master is on the don't-use list" }
 }
 if {[$db findMaster $tie_master] eq "NULL"} { error "spares: no master $tie_master" }
 set clock_bterm [$block findBTerm $clock_port]
