@@ -50,10 +50,6 @@ LOADER := $(call stamped,flow/load.tcl flow/layer_rc.tcl flow/scan_swap.tcl cons
 	constraints/flow.sdc) \
 	$(PLATFORM_COPY)/config.mk
 
-# CI sets REPORT_ONLY=1: the reports then print every figure and gate verdict but exit 0
-# when a gate is missed. A report that cannot run still fails.
-REPORT_ONLY ?= 0
-
 .PHONY: all platform synth floorplan tap pdn scan gplace spares dplace place stitch cts grt route eco finish gds \
 	report-synth report-gplace report-dplace report-cts report-grt report-route report-final \
 	check-floorplan check-floorplan-bad \
@@ -158,13 +154,14 @@ finish: $(STAGES)/6_1_finish.odb
 gds: $(FINAL)/6_final.gds
 place: dplace
 
-# Timing at the slow corner, with the stage gates
+# Timing at the slow corner, with the stage gates. A report fails when its gate is missed
+# or when it cannot time the design.
 
 define report
 report-$(1): $(2) $(call stamped,flow/stage_report.tcl constraints/func.sdc) $(LOADER)
 	@mkdir -p $(REPORTS) $(LOGS)
 	FLOW_PLATFORM=$(PLATFORM_COPY) FLOW_INPUT=$(2) FLOW_SDC=constraints/func.sdc \
-	REPORT_STAGE=$(1) REPORT_DIR=$(REPORTS) REPORT_FRACTION=$(3) REPORT_ONLY=$(REPORT_ONLY) $(4) \
+	REPORT_STAGE=$(1) REPORT_DIR=$(REPORTS) REPORT_FRACTION=$(3) $(4) \
 		$(OPENROAD) -log $(LOGS)/report_$(1).log flow/stage_report.tcl
 endef
 
@@ -215,11 +212,12 @@ bench:
 verify:
 	signoff run signoff/bipred_search.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff_verify
 
-# Continuous integration: verification, the flow through scan stitching with its reports, our
-# own checks with their deliberate failures, and the early sign-off run on the placed design
+# Continuous integration: verification, the flow through scan stitching with the gates of
+# synthesis and placement, our own checks with their deliberate failures, and the early
+# sign-off run on the placed design
 ci:
 	$(MAKE) verify
-	$(MAKE) REPORT_ONLY=1 stitch report-synth report-gplace report-dplace
+	$(MAKE) stitch report-synth report-gplace report-dplace
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) check-four-state check-four-state-bad check-bench-bad
 	$(MAKE) check-utilization check-utilization-bad check-slvt check-slvt-bad check-spares check-spares-bad
@@ -227,26 +225,26 @@ ci:
 	$(MAKE) early
 
 # Every stage to GDS, the stage gates, the hand-off views, the whole sign-off run and our own
-# checks. The gate reports print their verdict without stopping the run, and our own checks
-# run whatever the sign-off run's verdict; the target fails if either failed.
+# checks. The gates run beside the views, and the sign-off run beside our own checks, each
+# pair on the finished layout; their logs are printed once both are done. Every part runs
+# whatever the others give, and the target fails if any gate, the views, the sign-off run or
+# one of our own checks failed.
 .PHONY: signoff signoff-run own-checks gates
-# The gates run beside the views, and the sign-off run beside our own checks, each pair on
-# the finished layout; their logs are printed once both are done.
 SIGNOFF_LOGS := build/logs
 
 signoff:
 	$(MAKE) gds
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	$(MAKE) -k REPORT_ONLY=1 gates > $(SIGNOFF_LOGS)/gates.log 2>&1 & gates=$$!; \
+	$(MAKE) -k gates > $(SIGNOFF_LOGS)/gates.log 2>&1 & gates=$$!; \
 	$(MAKE) views || status=1; \
-	wait $$gates || status=1; \
+	wait $$gates || { status=1; echo "make signoff: a stage gate was missed or could not be read"; }; \
 	cat $(SIGNOFF_LOGS)/gates.log; \
-	[ $$status -eq 0 ] || exit 1; \
 	$(MAKE) signoff-run > $(SIGNOFF_LOGS)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) -k own-checks || status=1; \
 	wait $$run || status=1; \
 	cat $(SIGNOFF_LOGS)/signoff_run.log; \
+	grep -E '^gate [a-z]+: ' $(SIGNOFF_LOGS)/gates.log; \
 	exit $$status
 
 signoff-run: $(FINAL)/6_final.gds
@@ -263,4 +261,4 @@ own-checks:
 
 $(FINAL)/6_final.odb: $(STAGES)/6_1_finish.odb
 
-include mk/sim_checks.mk mk/views.mk mk/rc.mk mk/functional_eco.mk
+include mk/sim_checks.mk mk/views.mk mk/rc.mk

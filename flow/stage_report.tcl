@@ -119,6 +119,6 @@ if {$slvt_share > 25.0} {
 foreach failure $failures { puts "gate $stage: $failure" }
 if {[llength $failures] == 0} {
     puts "gate $stage: pass"
-} elseif {$::env(REPORT_ONLY) ne "1"} {
+} else {
     exit 1
 }

@@ -1,4 +1,6 @@
 # Functional ECO of erratum 1 on the final database, in spare cells only
+# The Makefile includes this file at commit f86947c, where the erratum patches apply; it is
+# outside the build and CI since.
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src

@@ -35,9 +35,6 @@ NETLIST := $(BUILD)/synth/1_synth.v
 
 LOADER := flow/load.tcl flow/layer_rc.tcl flow/scan_swap.tcl $(SDC) $(PLATFORM_COPY)/config.mk
 
-# CI style: print the gate verdicts without stopping
-REPORT_ONLY ?= 1
-
 .PHONY: platform synth floorplan tap pdn scan gplace report-synth report-gplace
 
 # Technology setup
@@ -100,7 +97,7 @@ define report
 report-$(1): $(2) flow/stage_report.tcl $(LOADER)
 	@mkdir -p $(REPORTS) $(LOGS)
 	$(FLOW_ENV) FLOW_INPUT=$(2) REPORT_STAGE=$(1) REPORT_DIR=$(REPORTS) REPORT_FRACTION=$(3) \
-	REPORT_ONLY=$(REPORT_ONLY) $(4) $(OPENROAD) -log $(LOGS)/report_$(1).log flow/stage_report.tcl
+	$(4) $(OPENROAD) -log $(LOGS)/report_$(1).log flow/stage_report.tcl
 endef
 
 $(eval $(call report,synth,$(NETLIST),0.20,FLOW_SCAN_SWAP=1))
