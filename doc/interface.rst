@@ -84,9 +84,9 @@ then the window that is held in the block's last pass, then the other window
 (with the default four passes: source, temporal, disparity). Each of these
 three stores ends with a beat that has ``last`` set, and the first beat of a
 block has ``first`` set. No beat of block n+2 may come before the last beat of
-block n+1. A beat that cannot be written yet is held off with ``load_ready``
-low, so a stream in another order within a block is slower but gives the same
-results.
+block n+1. A beat that cannot be written yet waits in the port's two-entry
+slice, and ``load_ready`` is low while the slice is full, so a stream in
+another order within a block is slower but gives the same results.
 
 A window may be written only while no search reads it. The rules, with block
 ``n`` searching and block ``n+1`` loading, are:
@@ -102,8 +102,14 @@ A window may be written only while no search reads it. The rules, with block
 * A store whose last beat has arrived takes no more beats until its block has
   started and released it again.
 
-Malformed beats are handled as follows. Each sets the sticky ``tag_error``
-bit in register STATUS.
+With the defaults, for example, the temporal window beats of block n+1 reach
+the port early in the search of block n. The slice takes the first two at
+once, and the third waits thousands of cycles, until block n's last pass
+releases the temporal window.
+
+Malformed beats are handled as below. Each sets the sticky ``tag_error`` bit
+in register STATUS when the loader takes it from the port's slice, which for
+a beat that waits for its store is when the store is freed.
 
 =============================================  =============================================================
 Beat                                           Handling
@@ -111,8 +117,9 @@ Beat                                           Handling
 window kind with row 80 or more, or slot 12+   No write. Flow control and ``last`` as for a good beat of that kind
 source kind with row 16 or more                No write. Flow control and ``last`` as for a good source beat
 kind 3                                         No write. Taken as a beat of the store that the previous beat
-                                               with a defined kind went to (source after a reset), so it
-                                               waits as that store's beats do and its ``last`` completes it
+                                               with a defined kind went to (source after a reset, since
+                                               discarded beats do not count), so it waits as that store's
+                                               beats do and its ``last`` completes it
 =============================================  =============================================================
 
 A core reset aborts every transfer. After ``rst_n`` is released the loader
@@ -184,10 +191,11 @@ Bits        Field
 
 The first four neighbor entries and the first four base-view entries of a
 request are used. Further entries, and beats of kind 3, are accepted and
-ignored. An entry beat that arrives where a header is expected is discarded,
-as are all beats after a core reset until a header. A header that arrives
-inside a request (before a beat with ``last``) ends that request and starts a
-new one, and the interrupted request is searched with the entries that it had.
+ignored, but the ``last`` bit of any beat ends the request. An entry beat that
+arrives where a header is expected is discarded, as are all beats after a core
+reset until a header. A header that arrives inside a request (before a beat
+with ``last``) ends that request and starts a new one, and the interrupted
+request is searched with the entries that it had.
 
 The block configuration (search range, lambda, passes and view distance) is
 the staged set at the moment the candidate unit takes the request's header
@@ -236,8 +244,12 @@ is not zero it passes the frame with ``hop`` decreased by one. If ``hop`` is
 zero the frame is for this node: a write updates the register, a read puts
 the register's value into ``data``, and in both cases the frame leaves with
 ``done`` set. A write to a read-only or unused address changes nothing and
-still sets ``done``. While ``ring_rst_n`` is low, or its synchronizer has not
-yet released, frames are dropped and ``ring_out_valid`` is low.
+still sets ``done``.
+
+Frames taken at the first two ``ring_clk`` edges after ``ring_rst_n`` falls
+are still handled, and a write among them is undone by the reset. From the
+third edge until the synchronizer releases, frames are dropped and
+``ring_out_valid`` is low.
 
 =======  ==========  =========  ====================================================  =======
 Address  Name        Bits       Field                                                 Default
@@ -270,32 +282,44 @@ the set in use changes only between requests, never within one.
 A write is in the staging register at most 12 ``ring_clk`` periods after the
 frame that carried it left the node (the idle wait for an earlier handshake
 included). A request header taken after that uses it. A header taken earlier
-uses the previous set.
+uses the previous set. The staging register takes no set while the core is in
+reset, so for a write made then the 12 periods count from the rise of
+``rst_n``.
 
 STATUS is copied from the core to the ring node by a second handshake that
 runs all the time, so that a read returns ``tag_error`` as it was at most 12
-``ring_clk`` periods earlier.
+``ring_clk`` periods earlier. While the core is in reset, STATUS keeps its
+last value, and it reads the cleared ``tag_error`` at most 12 ``ring_clk``
+periods after ``rst_n`` rises.
 
 Where requests meet
 -------------------
 
-=========================================  ==============================================================
-Case                                       Outcome
-=========================================  ==============================================================
-Beat for a window that a search still      The beat waits (``load_ready`` low) until the window is released
-reads
-Source beat while the idle pair holds the  The beat waits; the copy is never disturbed
-held-row copy
-Two beats for one window word              The later beat overwrites the earlier one
-Ring write while a block is searched       That block keeps the set it took with its header
-Ring write during a configuration          The new set follows in a second handshake
-handshake
-Best-pair register: several lanes of one   The lowest lane wins. A candidate replaces the best only if its
-group and the best with equal cost         cost is strictly lower, so the first in search order wins a tie
-Result slice full at the end of a block    The block holds its result and the next block waits
-Status read while ``tag_error`` is being   Either the old or the new value is returned
-set
-=========================================  ==============================================================
++-------------------------------------------+-----------------------------------------------------------------+
+| Case                                      | Outcome                                                         |
++===========================================+=================================================================+
+| Beat for a window that a search still     | The beat waits until the window is released. The port's         |
+| reads                                     | two-entry slice takes up to two such beats first, and           |
+|                                           | ``load_ready`` is then low                                      |
++-------------------------------------------+-----------------------------------------------------------------+
+| Source beat while the idle pair holds the | The beat waits; the copy is never disturbed                     |
+| held-row copy                             |                                                                 |
++-------------------------------------------+-----------------------------------------------------------------+
+| Two beats for one window word             | The later beat overwrites the earlier one                       |
++-------------------------------------------+-----------------------------------------------------------------+
+| Ring write while a block is searched      | That block keeps the set it took with its header                |
++-------------------------------------------+-----------------------------------------------------------------+
+| Ring write during a configuration         | The new set follows in a second handshake                       |
+| handshake                                 |                                                                 |
++-------------------------------------------+-----------------------------------------------------------------+
+| Best-pair register: several lanes of one  | The lowest lane wins. A candidate replaces the best only if its |
+| group and the best with equal cost        | cost is strictly lower, so the first in search order wins a tie |
++-------------------------------------------+-----------------------------------------------------------------+
+| Result slice full at the end of a block   | The block holds its result and the next block waits             |
++-------------------------------------------+-----------------------------------------------------------------+
+| Status read while ``tag_error`` is being  | Either the old or the new value is returned                     |
+| set                                       |                                                                 |
++-------------------------------------------+-----------------------------------------------------------------+
 
 Resets
 ------
@@ -312,9 +336,11 @@ clears the loaded flags, the request parser, the result slice and
 ``tag_error``, and keeps the ring registers. The ring node sees the release
 and sends its registers again, and the core takes no request header until it
 has a configuration from the ring. A ring reset alone returns the ring
-registers to their defaults and sends them to the core, which uses them for
-the next request header taken after they arrive. The search and the streams
-go on.
+registers to their defaults and sends them to the core. They are staged at
+most 12 ``ring_clk`` periods after ``ring_rst_n`` rises (after ``rst_n``
+rises, if the core is then in reset), and STATUS reads 0 until the status
+handshake has run again, within the same 12 periods. The search and the
+streams go on.
 
 ==============  =================================================  ========================================================
 Reset           Minimum low time (both clocks running)             Why

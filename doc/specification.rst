@@ -66,11 +66,13 @@ start pairs:
    base-view motion located through it, when there is any: the position
    ``(block_x + 8 + dv.x, block_y + 8 + dv.y)`` is looked up in the base-view
    entries, and the first entry whose 16x16 block covers it gives the pair
-   (its temporal vector, the disparity candidate).
+   (its temporal vector, the disparity candidate). The position and the
+   covers are exact sums, not wrapped to 12 bits.
 
 Pairs beyond the eighth are dropped. Each vector is turned into its window
-offset and each offset component is clamped into its window (x to -40..40,
-y to -32..32), so every start pair is valid.
+offset, the exact difference from the window center (not wrapped to 10 bits),
+and each offset component is clamped into its window (x to -40..40, y to
+-32..32), so every start pair is valid.
 
 A neighbor disparity ``dv`` with view distance ``td`` is scaled to this
 block's view distance ``tb`` (register VIEW) as HEVC scales a vector by
@@ -116,28 +118,30 @@ candidates.
 Units and data flow
 -------------------
 
-==================  =======================  ==================================================================
-Unit                Module                   Job
-==================  =======================  ==================================================================
-port slices         ``stream_slice``         Two-entry register slice on each valid/ready port
-window loader       ``load_unit``            Decodes load beats, writes the window banks and the idle source
-                                             pair, and keeps each store's state
-candidate unit      ``candidate_unit``       Parses requests, builds the start pairs and takes the staged
-                                             configuration with each header
-bank read network   ``bank_read``            Reads the eight window banks and the source pairs, puts the words
-                                             in column order, rotates them and forms S, H and the source row
-SATD lanes          ``satd_lane`` x LANES    Score one candidate each, one block row per cycle
-refinement control  ``refine_ctrl``          Sequences groups and passes, adds the rate terms, compares, keeps
-                                             the best pair and returns the result
-ring node           ``ring_node``            Decodes ring frames and holds the registers (``ring_clk``)
-configuration       ``config_sync``          Four-phase handshakes that carry the registers into the core and
-crossing                                     the status back
-wrappers            ``sram_256x64``,         Kit SRAMs, the ICG cell and the synchronizers behind our own
-                    ``sram_128x64``,         modules
-                    ``clock_gate``,
-                    ``sync_2ff``,
-                    ``reset_sync``
-==================  =======================  ==================================================================
+======================  =======================  ==================================================================
+Unit                    Module                   Job
+======================  =======================  ==================================================================
+port slices             ``stream_slice``,        Two-entry slice on the load port (``stream_slice``), and one-beat
+                        ``input_slice``,         slices registered at the pins on the request (``input_slice``)
+                        ``output_slice``         and result (``output_slice``) ports
+window loader           ``load_unit``            Decodes load beats, writes the window banks and the idle source
+                                                 pair, and keeps each store's state
+candidate unit          ``candidate_unit``       Parses requests, builds the start pairs and takes the staged
+                                                 configuration with each header
+bank read network       ``bank_read``            Reads the eight window banks and the source pairs, puts the words
+                                                 in column order, rotates them and forms S, H and the source row
+SATD lanes              ``satd_lane`` x LANES    Score one candidate each, one block row per cycle
+refinement control      ``refine_ctrl``          Sequences groups and passes, adds the rate terms, compares, keeps
+                                                 the best pair and returns the result
+ring node               ``ring_node``            Decodes ring frames and holds the registers (``ring_clk``)
+configuration crossing  ``config_sync``          Four-phase handshakes that carry the registers into the core and
+                                                 the status back
+wrappers                ``sram_256x64``,         Kit SRAMs, the ICG cell and the synchronizers behind our own
+                        ``sram_128x64``,         modules
+                        ``clock_gate``,
+                        ``sync_2ff``,
+                        ``reset_sync``
+======================  =======================  ==================================================================
 
 In every read cycle the network reads row ``wy + r`` of the searched window
 at 24 consecutive pixels from column ``wx``, row ``hy + r`` of the held window
@@ -287,8 +291,12 @@ acknowledge, each through a two-stage synchronizer. The shadow never changes
 while the request or the acknowledge is high, so the 27 shadow bits are
 qualified by the synchronized request. The status bit goes back by a second
 handshake that runs continuously. The ring node also sees the core reset
-through a two-stage synchronizer, so that it can send its registers again when
-the core leaves reset.
+through a two-stage synchronizer. While the core is in reset it starts no
+handshake and withdraws one that the core has not acknowledged, and it sends
+its registers again when the core leaves reset, so the first set staged after
+a core reset is the ring's registers as they stand after the release. The
+withdrawal reaches the core at most 35 ns after ``rst_n`` falls, within the
+50 ns minimum reset.
 
 Each reset is synchronized in its own domain by three registers, with
 synchronous assertion and release. The logic uses synchronous resets, because
@@ -415,14 +423,14 @@ each with its own tie cell:
 ==================  ========================  =====  ==============================================
 Function            Cell                      Count  Use
 ==================  ========================  =====  ==============================================
-2-input NAND        ``NAND2xp5_ASAP7_75t_L``  2      any logic, with the inverters
-2-input NOR         ``NOR2xp67_ASAP7_75t_L``  2      any logic, with the inverters
+2-input NAND        ``NAND2x1_ASAP7_75t_L``   2      any logic, with the inverters
+2-input NOR         ``NOR2x1_ASAP7_75t_L``    2      any logic, with the inverters
 inverter            ``INVx2_ASAP7_75t_L``     2      polarity, and a stronger drive for a long wire
-AND-OR-invert       ``AOI21xp5_ASAP7_75t_L``  1      a gated term in one stage
-OR-AND-invert       ``OAI21xp5_ASAP7_75t_L``  1      a gated term in one stage
+AND-OR-invert       ``AOI21x1_ASAP7_75t_L``   1      a gated term in one stage
+OR-AND-invert       ``OAI21x1_ASAP7_75t_L``   1      a gated term in one stage
 2-input AND-OR      ``AO22x1_ASAP7_75t_L``    1      a 2:1 multiplexer with one inverter
-exclusive OR        ``XOR2xp5_ASAP7_75t_L``   1      compares, parity and counter bits
-exclusive NOR       ``XNOR2xp5_ASAP7_75t_L``  1      compares, parity and counter bits
+exclusive OR        ``XOR2x1_ASAP7_75t_L``    1      compares, parity and counter bits
+exclusive NOR       ``XNOR2x1_ASAP7_75t_L``   1      compares, parity and counter bits
 buffer              ``BUFx2_ASAP7_75t_L``     1      a repeater, or a hold delay as hold repair uses
 scan flop           ``SDFHx1_ASAP7_75t_L``    1      a new register bit
 tie                 ``TIELOx1_ASAP7_75t_L``   1      holds every input of the group low
@@ -430,16 +438,17 @@ tie                 ``TIELOx1_ASAP7_75t_L``   1      holds every input of the gr
 
 All are LVT, the threshold of the block's flops and of most of its repair, so
 a spare on a core-clock path is about as fast as the gate it stands in for.
-Drives are the smallest that the don't-use list allows, except the inverter,
-which must also drive a rerouted net across a tile.
+Drives are the smallest that the don't-use list allows (it bars the kit's
+fractional drives, such as ``NAND2xp5``), except the inverter, which must also
+drive a rerouted net across a tile.
 
 The groups sit on a 20 um grid over the standard-cell area. Each tile whose
 cells cover at least a quarter of it gets one group at the centre of its
 cells, and each tile in the densest quarter of those (in the lanes and the
 bank read network) gets two, one in each half. No group comes within 4 um of a
-macro, so none lies in a macro's halo. On the placement of release 1.3 this
-gives 67 groups, 871 spares, about 1% of the standard cells, and every unit's
-registers have a group within 25 um (the spare check's table).
+macro, so none lies in a macro's halo. This gives about 67 groups of 13, some
+870 spares or about 1% of the standard cells, and every unit's registers have
+a group within 25 um (the spare check's table gives the counts of each run).
 
 The gates and ties are ``dont_touch``, so repair, legalization and the tree
 leave them as placed. The spare flop is not, because the tree builder stops
