@@ -26,54 +26,58 @@ stays untouched.
 ========================  ==================================================================
 Reads                     The ASAP7 platform of ORFS, and from it the SS NLDM Liberty files of
                           the AO, INVBUF, OA, SEQ and SIMPLE groups in LVT, RVT and SLVT
-Writes                    ``build/flow/platform`` (the copy), ``dont_use.txt`` (126 cells),
+Writes                    ``build/flow/platform`` (the copy), ``dont_use.txt`` (219 cells),
                           ``scan_twins.txt`` (18 pairs), and the copy's ``config.mk`` with its
-                          don't-use setting replaced
+                          don't-use setting made explicit
 Read by                   ORFS synthesis (``DONT_USE_CELLS``, which reaches ABC as
                           ``-dont_use``), ``flow/load.tcl`` and ``flow/load_route.tcl``
-                          (``set_dont_use`` in every stage), ``flow/scan_swap.tcl`` and
-                          ``flow/floorplan.tcl`` (the scan twins)
+                          (``set_dont_use`` in every stage), ``flow/spares.tcl``,
+                          ``flow/scan_swap.tcl`` and ``flow/floorplan.tcl`` (the scan twins)
 ========================  ==================================================================
 
-The platform bars every ``*xp*`` and ``*x1p*`` cell and every ``SDF*`` and
-``ICG*`` cell. That list is removed from the copy's ``config.mk`` and replaced
-by ``dont_use.txt``. The script stops if the platform no longer sets the list
-on exactly two lines, because a silent miss would leave the platform's list in
-force. The stronger fractional drives (``xp5``, ``xp67``, ``x1p5`` and the
-like) are free again, as are the scan flops, which scan needs, and the clock
-gates, which the RTL instantiates.
+The platform bars every ``*x1p*`` and ``*xp*`` cell, for pin access and
+congestion, and every ``SDF*`` and ``ICG*`` cell. The script expands those
+patterns over the kit's cells, takes out only the cells that full scan and the
+clock gates need, adds our own bars, and writes the result as an explicit list
+in place of the platform's two lines. It stops if the platform no longer sets
+the list on exactly two lines, or if a cell that we lift is not one that the
+platform bars, because either would leave a list that nobody chose.
 
 Don't-use list
 ~~~~~~~~~~~~~~
 
-Each cell below is barred in all three flavours (``_ASAP7_75t_L``, ``_R`` and
-``_SL``), 42 cells a flavour.
+Each cell below is barred or lifted in all three flavours (``_ASAP7_75t_L``,
+``_R`` and ``_SL``), 73 barred cells a flavour.
 
-=====================================  ==================================================  ===============================================
-Group                                  Cells                                               Reason
-=====================================  ==================================================  ===============================================
-weakest complex gates                  every cell ending in ``xp33``, ``xp25`` or ``xp2``  The platform bars them for pin access, and we
-                                       (``INVxp33``, ``NAND2xp33`` to ``NAND5xp2``,        keep that bar. Stronger ``xp`` cells stay free.
-                                       ``NOR2xp33`` to ``NOR5xp2``, 23 AOI and OAI
-                                       cells, ``A2O1A1Ixp33``, ``A2O1A1O1Ixp25``,
-                                       ``O2A1O1Ixp33``)
-delay cells                            ``HB1xp67`` to ``HB4xp67``                          The resizer takes them for plain buffers.
-flops with a Q output                  ``DFFHQx4``, ``DFFLQx4``                            The scan flops have only QN, so these have no
-                                                                                           scan twin. Yosys otherwise maps every flop to
-                                                                                           ``DFFHQx4``.
-flop with set and reset                ``DFFASRHQNx1``                                     No scan flop has an asynchronous set or reset.
-                                                                                           The RTL uses synchronous resets for this reason.
-=====================================  ==================================================  ===============================================
+==========================  ================================================  ===============================================
+Group                       Cells                                             Reason
+==========================  ================================================  ===============================================
+fractional drives, barred   every ``*x1p*`` and ``*xp*`` cell, such as        The platform's bar, kept as it stands. It
+                            ``NAND2xp5``, ``INVxp67``, ``AOI21xp5``,          also covers the ``HB1xp67`` to ``HB4xp67``
+                            ``NAND2x1p5`` and ``HB1xp67``                     delay cells, which the resizer would otherwise
+                                                                              take for plain buffers.
+scan flops, lifted          ``SDFHx1`` to ``SDFHx3``, ``SDFLx1`` to           Full scan needs them. These are the scan
+                            ``SDFLx3``                                        twins of the free flops. ``SDFHx4`` and
+                                                                              ``SDFLx4`` have no twin and stay barred.
+clock gates, lifted         ``ICGx1`` to ``ICGx5``                            The lane and bank clock gates. The RTL
+                                                                              instantiates ``ICGx1``, and the flow sizes
+                                                                              the gates to their load (``ICGx3`` for the
+                                                                              SRAMs). The ``DC`` gates stay barred.
+flops with a Q output       ``DFFHQx4``, ``DFFLQx4``                          Our own bar. The scan flops have only QN, so
+                                                                              these have no scan twin. Yosys otherwise maps
+                                                                              every flop to ``DFFHQx4``.
+flop with set and reset     ``DFFASRHQNx1``                                   Our own bar. No scan flop has an asynchronous
+                                                                              set or reset. The RTL uses synchronous resets
+                                                                              for this reason.
+==========================  ================================================  ===============================================
 
 A flop stays free only when a scan flop of the same edge, drive and output
 exists. Those pairs go to ``scan_twins.txt``: ``DFFHQNx1`` to ``DFFHQNx3`` with
 ``SDFHx1`` to ``SDFHx3``, and ``DFFLQNx1`` to ``DFFLQNx3`` with ``SDFLx1`` to
 ``SDFLx3``, in each flavour. ``flow/scan_swap.tcl`` rebuilds every flop on its
 twin after the power grid, and ``flow/floorplan.tcl`` counts each flop at its
-twin's area plus one tie cell when it sizes the core. The comment in
-``flow/setup_platform.py`` says that the HB cells stay barred until hold
-repair frees them. No script frees them today, so hold repair uses plain
-buffers (see the cell lists below).
+twin's area plus one tie cell when it sizes the core. Hold repair uses plain
+buffers, since the HB cells are barred (see the cell lists below).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -304,8 +308,10 @@ After synthesis and after each stage from global placement on,
 ``flow/stage_report.tcl`` times the design at SS in the functional mode and
 fails the stage when the worst setup slack is short of a share of the period
 or when SLVT is over 25% of the cells. The share falls as the design gets
-closer to its real wires. ``REPORT_ONLY=1`` prints the verdict and goes on,
-which CI and ``make signoff`` use while the gates are not met.
+closer to its real wires. A missed gate fails its target, and so fails CI
+(synthesis and both placement gates) and ``make signoff`` (every gate). A
+gate that is known to be missed stands in ``signoff/pending`` with its figure
+until a run meets it.
 
 ==============  ==========================  =====================  ============  =========  ============  ===========
 Target          Database                    Parasitics             Clocks        Share      At 943 ps     Run 6
@@ -556,8 +562,12 @@ Functional ECO in the metal layers
 
 A change found after the base layers are made goes in as a patch in
 ``eco/`` and a metal-only ECO on the base's final database, using the spare
-cells. ``rtl/``, ``model/`` and ``tb/`` keep the base release's sources, so
-``make`` still rebuilds the base. The stages are in ``mk/functional_eco.mk``:
+cells. ``rtl/``, ``model/`` and ``tb/`` keep the base's sources, so ``make``
+still rebuilds the base. The stages are in ``mk/functional_eco.mk``. They run
+at commit f86947c, whose Makefile includes that file and whose sources the
+erratum patches fit. The base has changed since (its RTL, its don't-use list
+and its spare masters), so the present Makefile leaves the file out, and
+neither the build nor CI runs it:
 
 ===================  =================================================================
 Target               What it does
@@ -602,7 +612,8 @@ the same limits as the base, its own design file for the patched copy, a
 removed, resized and moved. The frozen check is the sign-off's own: the
 compare target only records what the router touched.
 
-Erratum 1 on run 17's final database took four spares of group g000 (an
+Erratum 1 on run 17's final database (commit f86947c, whose spare groups
+still had ``xp`` drives) took four spares of group g000 (an
 ``INVx2``, a ``NOR2xp67``, an ``AOI21xp5`` and an ``OAI21xp5``) and left one
 ``AO21x1`` dead. No cell changed, setup at SS went from +59.6 to +60.3 ps and
 hold stayed at +28.0 ps. Fourteen nets changed their pins, but 39 were
