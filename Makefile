@@ -220,7 +220,7 @@ ci:
 	$(MAKE) stitch report-synth report-gplace report-dplace
 	$(MAKE) check-floorplan check-floorplan-bad
 	$(MAKE) check-four-state check-four-state-bad check-bench-bad
-	$(MAKE) check-utilization check-utilization-bad check-slvt check-slvt-bad check-spares check-spares-bad
+	$(MAKE) check-utilization check-utilization-bad check-known-miss-bad check-slvt check-slvt-bad check-spares check-spares-bad
 	$(MAKE) SCAN_DB=$(STAGES)/3_3_stitch.odb check-scan check-scan-bad check-scan-assert-bad
 	$(MAKE) early
 
