@@ -130,18 +130,23 @@ CHECK_SLVT_DB ?= $(STAGES)/3_3_stitch.odb
 
 # The floorplan's utilization is a known miss while signoff/pending lists it
 check-utilization: $(CHECK_UTILIZATION_DB) scripts/check_utilization.tcl
-	scripts/known_miss.sh flow:utilization_floorplan -- env CHECK_DB=$(CHECK_UTILIZATION_DB) \
+	scripts/known_miss.sh flow:utilization_floorplan utilization -- env CHECK_DB=$(CHECK_UTILIZATION_DB) \
 		timeout 600 $(VIEWS_OPENROAD) scripts/check_utilization.tcl
 
-# A listed check that passes, and an unlisted one that fails, must both fail
+# A listed check that passes, an unlisted one that fails, and a listed one that fails on
+# another item must each fail
 .PHONY: check-known-miss-bad
 check-known-miss-bad:
-	@if KNOWN_MISS_PENDING=tests/cases/known_miss_pending scripts/known_miss.sh flow:listed_case -- true; then \
-		echo "known_miss.sh passed a listed check that passed"; exit 1; fi
-	@if KNOWN_MISS_PENDING=tests/cases/known_miss_pending scripts/known_miss.sh flow:other_case -- false; then \
-		echo "known_miss.sh passed an unlisted check that failed"; exit 1; fi
-	@KNOWN_MISS_PENDING=tests/cases/known_miss_pending scripts/known_miss.sh flow:listed_case -- false
-	@echo "known_miss.sh failed both bad cases, as expected"
+	@if KNOWN_MISS_PENDING=tests/cases/known_miss_pending scripts/known_miss.sh flow:listed_case case -- \
+		echo "PASS case: listed"; then echo "known_miss.sh passed a listed check that passed"; exit 1; fi
+	@if KNOWN_MISS_PENDING=tests/cases/known_miss_pending scripts/known_miss.sh flow:other_case case -- \
+		sh -c 'echo "FAIL case: unlisted"; exit 1'; then echo "known_miss.sh passed an unlisted check that failed"; exit 1; fi
+	@if KNOWN_MISS_PENDING=tests/cases/known_miss_pending scripts/known_miss.sh flow:listed_case case -- \
+		sh -c 'echo "FAIL case: listed"; echo "FAIL input: no database"; exit 1'; then \
+		echo "known_miss.sh passed a listed check that also failed on its input"; exit 1; fi
+	@KNOWN_MISS_PENDING=tests/cases/known_miss_pending scripts/known_miss.sh flow:listed_case case -- \
+		sh -c 'echo "FAIL case: listed"; exit 1'
+	@echo "known_miss.sh failed the three bad cases, as expected"
 
 # Spare cells against their plan
 CHECK_SPARES_DB ?= $(STAGES)/3_3_stitch.odb
