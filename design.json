@@ -32,8 +32,9 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=resets", "+test=crossing", "+test=backpressure",
-                 "+test=ahead_behind", "+test=edges", "+test=starts", "+test=ring", "+test=tags"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=crossing", "+test=reset_config",
+                 "+test=backpressure", "+test=ahead_behind", "+test=edges", "+test=starts", "+test=ring",
+                 "+test=tags"]
   },
   "spec": "doc/specification.rst",
   "model": "model/bipred_search_model.sv",

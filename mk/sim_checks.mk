@@ -82,18 +82,23 @@ check-scan-assert-bad:
 		cat $(SIM_LOGS)/scan_assert_bad.log; echo "the scan check failed, but not only on the scan_enable change"; exit 1; \
 	fi
 
-# The port checks of the testbench on two broken copies of the RTL: a request ready that
-# follows the sender's pins in the same cycle, and a result slice that drops an offered result
+# The testbench on three broken copies of the RTL: a request ready that follows the sender's
+# pins in the same cycle, a result slice that drops an offered result, and a ring node that
+# keeps a configuration request raised through a core reset. Each case lists the checks
+# that must fail.
 check-bench-bad:
 	@mkdir -p $(SIM_LOGS)
 	@for case in "bench_request_ready_from_data backpressure ready_at_clock_edge" \
-		"bench_result_dropped backpressure result_held_until_taken"; do \
-		set -- $$case; \
-		if tests/sim/bench_case.sh $(SIM_BUILD)/$$1 tests/cases/$$1.patch $$2 > $(SIM_LOGS)/$$1.log 2>&1; then \
-			echo "the bench passed $$1"; exit 1; \
-		elif grep -q "^CHECK $$3 FAIL" $(SIM_LOGS)/$$1.log; then \
-			grep "^CHECK .* FAIL" $(SIM_LOGS)/$$1.log; echo "the bench failed $$1 on $$3, as expected"; \
-		else \
-			cat $(SIM_LOGS)/$$1.log; echo "the bench failed $$1, but not on $$3"; exit 1; \
+		"bench_result_dropped backpressure result_held_until_taken" \
+		"bench_config_stale_after_core_reset reset_config reset_config_bring_up reset_config_core_reset"; do \
+		set -- $$case; fault=$$1; run=$$2; shift 2; \
+		if tests/sim/bench_case.sh $(SIM_BUILD)/$$fault tests/cases/$$fault.patch $$run > $(SIM_LOGS)/$$fault.log 2>&1; then \
+			echo "the bench passed $$fault"; exit 1; \
 		fi; \
+		for check in "$$@"; do \
+			if ! grep -q "^CHECK $$check FAIL" $(SIM_LOGS)/$$fault.log; then \
+				cat $(SIM_LOGS)/$$fault.log; echo "the bench failed $$fault, but not on $$check"; exit 1; \
+			fi; \
+		done; \
+		grep "^CHECK .* FAIL" $(SIM_LOGS)/$$fault.log; echo "the bench failed $$fault on $$*, as expected"; \
 	done

@@ -78,6 +78,7 @@ package bipred_search_bench_pkg;
     bit matched;
     bipred_search_model model;
     result_t expected;
+    logic [63:0] result_word;
     longint load_done_cycle = -1;
     longint held_done_cycle = -1;
     longint request_done_cycle = -1;
@@ -492,6 +493,11 @@ package bipred_search_bench_pkg;
       check(name, b.checked && b.model != null, $sformatf("block %0d has no checked result", b.index));
     endfunction
 
+    function string result_text(logic [63:0] word);
+      return $sformatf("t=(%0d,%0d) d=(%0d,%0d) cost %0d", signed10(word[9:0]), signed10(word[19:10]),
+                       signed10(word[29:20]), signed10(word[39:30]), word[63:40]);
+    endfunction
+
     function void queue_beats_junk();
       beat_t beats[$];
       for (int r = 0; r < 3; r++)
@@ -719,6 +725,7 @@ module bipred_search_tb;
       end else begin
         block_c b = st.pending.pop_front();
         b.result_cycle = st.cycle;
+        b.result_word = md_res_data;
         if (!b.loaded || !b.cfg_taken) begin
           st.check("results", 0, $sformatf("block %0d: result %h before its loads and request", b.index,
                                            md_res_data));
@@ -985,6 +992,22 @@ module bipred_search_tb;
   task automatic ring_write_timed(int address, logic [15:0] data);
     ring_write_fast(address, data);
     st.cfg_settle_until = $realtime - 1.0 + 13 * RING_PERIOD;
+  endtask
+
+  // SEARCH, LAMBDA and PASSES on consecutive ring cycles, from now. Returns
+  // once the last frame has been sampled.
+  task automatic ring_write_burst(config_t cfg);
+    int addresses[3] = '{REG_SEARCH, REG_LAMBDA, REG_PASSES};
+    logic [15:0] values[3] = '{16'((cfg.range_v << 8) | cfg.range_h), 16'(cfg.lambda), 16'(cfg.passes)};
+    foreach (addresses[i]) begin
+      ring_in_valid = 1;
+      ring_in_data = ring_frame(1, 0, 0, addresses[i], values[i]);
+      @(posedge ring_clk);
+      #1.0;
+      st.ring_regs = register_write(st.ring_regs, addresses[i], values[i]);
+    end
+    ring_in_valid = 0;
+    st.cfg_settle_until = $realtime + 14 * RING_PERIOD;
   endtask
 
   task automatic ring_write(int address, logic [15:0] data);
@@ -1488,6 +1511,95 @@ module bipred_search_tb;
       st.check("status_latency", value == 16'd1,
                $sformatf("step %0d: STATUS reads %h 12 ring periods after the bad beat", step, value));
     end
+  endtask
+
+  // Releases rst_n between clk edges and offers a block, request and full
+  // windows, from the first cycle after the release
+  task automatic release_with_block(string name, block_c b, output realtime released);
+    mid_cycle(0.41);
+    rst_n = 1;
+    released = $realtime;
+    st.queue_block(b, WINDOW_FULL);
+    mid_cycle(0.5);
+    st.check(name, md_req_valid && md_req_data === b.request[0] && load_valid,
+             $sformatf("block %0d not offered in the first cycle after the release", b.index));
+  endtask
+
+  // The stale set must give another result, or the block could not tell the
+  // two sets apart
+  task automatic check_release_block(string name, block_c b, config_t target, config_t stale);
+    result_t other;
+    st.require_result(b, name);
+    if (!b.checked) return;
+    other = b.model.search(decode_request(b.request), stale, LANES);
+    st.check(name, other.word != b.expected.word,
+             $sformatf("block %0d gives %s with both %s and %s", b.index, st.result_text(other.word),
+                       config_text(b.cfg), config_text(stale)));
+    st.check(name, b.matched && config_equal(b.cfg, target),
+             $sformatf("block %0d: got %s%s, expected %s with %s", b.index, st.result_text(b.result_word),
+                       b.result_word === other.word ? {" (the result with ", config_text(stale), ")"} : "",
+                       st.result_text(b.expected.word), config_text(b.cfg)));
+  endtask
+
+  // Configuration written while the core is held in reset, longer than 12 ring
+  // periods, and used by the first header after the release
+  task automatic test_reset_config();
+    config_t bring_up = make_config(1, 0, 115, 2, 1);
+    config_t restart = make_config(1, 1, 149, 2, 1);
+    config_t unanswered = make_config(1, 0, 78, 1, 1);
+    realtime written;
+    realtime fall;
+    realtime released;
+    block_c b;
+
+    st.true_t = vec(-3, 2);
+    st.true_d = vec(16, -1);
+    st.make_pictures(st.true_t, st.true_d, 3);
+
+    // Bring-up with the core in reset while the ring is released and written.
+    // The ring node offers its defaults at its release, which the core cannot
+    // take yet.
+    rst_n = 0;
+    ring_rst_n = 0;
+    #57.0;
+    ring_rst_n = 1;
+    #110.0;
+    ring_write_burst(bring_up);
+    written = $realtime - 1.0;
+    check_readback("reset_config_readback");
+    st.check("reset_config_readback", config_equal(st.ring_regs, bring_up),
+             $sformatf("readback %s", config_text(st.ring_regs)));
+    #(written + 470.0 - 0.91 * period_ns - $realtime);
+    b = st.row_block(1);
+    release_with_block("reset_config_bring_up", b, released);
+    st.note($sformatf("ring released at 57.000 ns, last write at %0.3f ns, rst_n released at %0.3f ns", written,
+                      released));
+    wait_idle();
+    check_release_block("reset_config_bring_up", b, bring_up, default_config());
+
+    // Core reset 12 ns after a write is sampled, so that the core is in reset
+    // before the node raises its request for that write
+    ring_write(REG_SEARCH, 16'((unanswered.range_v << 8) | unanswered.range_h));
+    ring_write(REG_PASSES, 16'(unanswered.passes));
+    wait_settled();
+    b = st.row_block(1);
+    run_block(b);
+    st.require_result(b, "reset_config_core_reset");
+    ring_write_fast(REG_LAMBDA, 16'(unanswered.lambda));
+    written = $realtime - 1.0;
+    #11.0;
+    rst_n = 0;
+    fall = $realtime;
+    wait_ring(5);
+    #1.0;
+    ring_write_burst(restart);
+    #(fall + 568.0 - 0.91 * period_ns - $realtime);
+    b = st.row_block(1);
+    release_with_block("reset_config_core_reset", b, released);
+    st.note($sformatf("write sampled at %0.3f ns, rst_n low from %0.3f ns to %0.3f ns", written, fall, released));
+    wait_idle();
+    check_release_block("reset_config_core_reset", b, restart, unanswered);
+    check_readback("reset_config_readback");
   endtask
 
   task automatic test_backpressure();
@@ -2103,11 +2215,13 @@ module bipred_search_tb;
 
   initial begin
     void'($urandom(seed));
-    start_test();
+    // This test brings the block up itself, with the core held in reset
+    if (test_name != "reset_config") start_test();
     case (test_name)
       "workload":     test_workload();
       "resets":       test_resets();
       "crossing":     test_crossing();
+      "reset_config": test_reset_config();
       "backpressure": test_backpressure();
       "ahead_behind": test_ahead_behind();
       "edges":        test_edges();
