@@ -25,10 +25,11 @@ $(RC_DIR)/net_rc.csv: $(RC_ROUTED) flow/rc_fit.tcl flow/load.tcl $(PLATFORM_COPY
 $(RC_DIR)/layer_rc.tcl: $(RC_DIR)/net_rc.csv flow/rc_fit.py
 	$(RC_PYTHON) flow/rc_fit.py --lengths $(RC_LENGTHS) $(if $(RC_RUN),--run "$(RC_RUN)") $< $@
 
-# The long-net share is a known miss while signoff/pending lists it
+# The long-net share is a known miss while signoff/pending lists it. The check's summary
+# line is a FAIL line of its own.
 check-rc: $(RC_ROUTED)
 	@mkdir -p $(RC_DIR)
-	scripts/known_miss.sh flow:rc_correlation_long_nets long_nets -- env $(RC_LOAD) RC_LAYER_FILE=$(RC_LAYER_FILE) \
+	scripts/known_miss.sh flow:rc_correlation_long_nets 'long_nets|rc_correlation' -- env $(RC_LOAD) RC_LAYER_FILE=$(RC_LAYER_FILE) \
 		RC_SPEF=$(RC_DIR)/check_rc.spef $(RC_OPENROAD) -log $(RC_DIR)/check_rc.log scripts/rc_correlation.tcl
 
 # The same check with M2 to M4 at half their capacitance, which it must refuse

@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
 # Runs one of our own checks whose miss may stand in signoff/pending
 #
-#   scripts/known_miss.sh KEY ITEM -- COMMAND...
+#   scripts/known_miss.sh KEY ITEMS -- COMMAND...
 #
 # A failure passes only when signoff/pending has a row under KEY and every FAIL line of the
-# check is "FAIL ITEM: ...", so a check that cannot run, or fails on anything else, still
-# fails. The row's reason is printed with it. A pass while the row is there fails, because the
+# check is "FAIL ITEM: ..." for an ITEM of ITEMS (names joined by |, such as the listed item
+# and the check's own summary line), so a check that cannot run, or fails on anything else,
+# still fails. The row's reason is printed with it. A pass while the row is there fails, because the
 # row must then be removed, as the sign-off command requires of its own rows.
 set -u -o pipefail
 
@@ -24,7 +25,7 @@ trap 'rm -f "$log"' EXIT
 status=$?
 
 failures=$(grep -c '^FAIL ' "$log")
-listed_failures=$(grep -c "^FAIL $item: " "$log")
+listed_failures=$(grep -cE "^FAIL ($item): " "$log")
 if [[ $status -eq 0 && -n $row ]]; then
     echo "FAIL known miss: $key passed, so its row in $pending must be removed"
     exit 1
