@@ -1,5 +1,84 @@
-bipred_search release 1.2
+bipred_search release 1.3
 ==========================
+
+Release 1.3 is commit 72b7fd2, tagged ``v1.3``. Its figures all come from
+one release run: run 23 (record "Runs 22 and 23: the kit's don't-use list,
+the crossing after a core reset, and gates that fail"), ``make signoff`` in
+a clean checkout of 72b7fd2 beside the locked limits, into an empty build
+folder. Its sign-off: SIGNOFF PASS, 29 checks passed (lock and rebuilt
+among them); frozen, antenna, levels, faults and record not applicable.
+Every stage gate was enforced and met. ``make signoff`` ended with an error
+from ``check-rc`` alone, whose known-miss wrapper did not take the check's
+summary line; the wrapper was mended in 71eb671.
+
+Changes since release 1.2
+-------------------------
+
+- The first request header after a core reset takes the ring's registers as
+  they stand after the release. The ring side of the configuration crossing
+  starts no handshake, and withdraws one that the core has not answered,
+  while it sees the core in reset. Before, a set offered while the core was
+  held in reset was staged at the release and used by the next header
+  (interface, sections Configuration crossing and Resets). The testbench run
+  ``reset_config`` covers the bring-up order and a core reset during
+  operation.
+- The technology setup keeps the kit's don't-use list and lifts only the
+  scan twins and the clock gates ``ICGx1`` to ``ICGx5``. The cells grew, so
+  the floorplan's utilization is 56.5% in the fixed outline (a listed miss).
+  The spare groups take the x1 drives of the functions whose ``xp`` cells
+  the list bars.
+- Every stage gate fails its target when missed, in CI and in ``make
+  signoff``.
+- Spare cells in the base layers: 73 groups of 13 spare gates and a tie
+  cell on a 20 um grid, 949 spares (specification, section Spare cells).
+- The interface and specification state the load port's two-entry slice,
+  when a malformed load beat sets ``tag_error``, how the ring sees its own
+  and the core's resets, and that start-pair offsets and base-view positions
+  are exact.
+- The views are those of the new database.
+
+Figures of the release
+----------------------
+
+================================  ===================  =======================================
+Target                            Limit                Release 1.3 (run 23)
+================================  ===================  =======================================
+Setup, sign-off                   0 at every corner    +61.0 ps at SS, +135.7 ps at TT,
+                                                       +166.1 ps at FF
+Hold, sign-off                    0 at every corner    +25.5 ps at SS, +13.9 ps at TT,
+                                                       +6.8 ps at FF
+Slew and capacitance              Liberty and SDC      no pin over at SS, TT or FF
+Synthesis gate                    +188.6 ps            +195.3 ps, met
+Global placement gate             +113.2 ps            +130.0 ps, met
+Detailed placement gate           +113.2 ps            +127.0 ps, met
+Clock tree gate                   +56.6 ps             +59.4 ps, met
+Global route (6%)                 +56.6 ps             +75.7 ps, met
+Routed gate                       0                    +60.9 ps routed, +61.0 ps final, met
+RC total capacitance              5%                   -0.93%, met
+RC nets over 20 um within 15%     90%                  62.9%, not met
+RC WNS, estimate to extracted     25 ps                14.1 ps, met
+Timing model against the block    10 ps a port         7.9 ps largest, met
+Utilization at the floorplan      52%, one point       56.5%, not met
+Cells                                                  85,797 synthesized, 90,161 routed
+SLVT share                        25%                  10.5% routed
+Power on the workload                                  112.6 mW
+IR drop                           2%                   1.42%
+``lane_cycles_per_candidate``     17.0                 16.58
+``turn_cycles``                   13                   12
+================================  ===================  =======================================
+
+Open in this release
+--------------------
+
+- Utilization at the floorplan (56.5% against 52%), since the kit's
+  don't-use list grew the cells in an outline fixed at RTL freeze.
+- The long-net RC figure, which one value per layer does not reach on this
+  block.
+- About 90,000 cells against the planned 50,000.
+- ``signoff run --release``, which is not run while an item is open.
+
+Release 1.2
+===========
 
 Release 1.2 is commit 2421d26, tagged ``v1.2``. Its figures all come from
 one release run: run 16 (record "Run 16: release run"), ``make signoff`` in

@@ -106,3 +106,17 @@ run20,cts,55.9,0.0,26.5,,,10575.3,31a553a,"spare flops clocked from the clk port
 run20,grt,75.9,0.0,26.5,0.00%,,10582.7,31a553a,"gate +56.6 met; stopped after global routing"
 run21,cts,74.7,0.0,26.5,,,10575.7,3256273,"the tree's last setup pass in its own session (4_2_cts_setup), seeded from run 20 up to the tree; gate +56.6 met"
 run21,grt,75.9,0.0,26.5,0.00%,,10583.0,3256273,"98 hold buffers, 90304 cells; gate +56.6 met; stopped in detailed routing at the end of the session"
+run22,synth,195.3,0.0,-8.7,,,11285.9,254cedd,"first run with the kit's don't-use list and the crossing repair, clean build; gate +188.6 met; 85798 cells; floorplan utilization 56.5% (check-utilization fails, listed)"
+run22,gplace,130.0,0.0,11.5,,,11822.7,254cedd,"gate +113.2 met"
+run22,dplace,127.0,0.0,11.8,,,11949.8,254cedd,"73 spare groups, 949 spares; gate +113.2 met"
+run22,cts,59.4,0.0,25.4,,,12027.3,254cedd,"1332 hold buffers; worst path md_res_ready into u_result_slice.out_valid; gate +56.6 met"
+run22,grt,75.7,0.0,25.7,0.00%,,12029.0,254cedd,"25 hold buffers (1 trimmed); gate +56.6 met"
+run22,route,60.9,0.0,25.5,,0,12029.0,254cedd,"gate 0 met; ECO added 22 hold buffers, 44 nets routed again"
+run22,final,61.0,0.0,25.5,,0,12030.6,254cedd,"90161 cells, SLVT 10.5%; sign-off run without --record: all but rebuilt (run before the views) and record; views committed as 72b7fd2"
+run23,synth,195.3,0.0,-8.7,,,11285.9,72b7fd2,"release run 1.3: make signoff in a clean checkout beside the locked limits, every gate enforced; gate +188.6 met"
+run23,gplace,130.0,0.0,11.5,,,11822.7,72b7fd2,"gate +113.2 met"
+run23,dplace,127.0,0.0,11.8,,,11949.8,72b7fd2,"gate +113.2 met"
+run23,cts,59.4,0.0,25.4,,,12027.3,72b7fd2,"gate +56.6 met"
+run23,grt,75.7,0.0,25.7,0.00%,,12029.0,72b7fd2,"gate +56.6 met"
+run23,route,60.9,0.0,25.5,,0,12029.0,72b7fd2,"gate 0 met; ECO added 22 hold buffers"
+run23,final,61.0,0.0,25.5,,0,12030.6,72b7fd2,"90161 cells, SLVT 10.5%; SIGNOFF PASS (29 checks, lock and rebuilt among them); setup +61.0 ps at SS, hold +6.8 ps at FF; check-rc -0.93%, 62.9%, 14.1 ps; netlists and LEF equal to run 22's; make signoff failed on check-rc's wrapper alone"
