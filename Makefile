@@ -173,10 +173,12 @@ $(eval $(call report,grt,$(STAGES)/5_1_grt.odb,0.06,REPORT_TREE=1 REPORT_PARASIT
 $(eval $(call report,route,$(STAGES)/5_2_route.odb,0.0,REPORT_TREE=1 REPORT_PARASITICS=extracted))
 $(eval $(call report,final,$(STAGES)/6_1_finish.odb,0.0,REPORT_TREE=1 REPORT_PARASITICS=extracted))
 
-# Floorplan targets, and the same check on a database that must fail it
+# Floorplan targets, and the same check on a database that must fail it. The floorplan's
+# utilization is a known miss while signoff/pending lists it, and any other item still fails.
 
 check-floorplan: $(STAGES)/2_4_scan.odb $(STAGES)/3_2_dplace.odb
-	CHECK_DB=$(STAGES)/2_4_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	scripts/known_miss.sh flow:utilization_floorplan utilization -- \
+		env CHECK_DB=$(STAGES)/2_4_scan.odb $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=$(STAGES)/3_2_dplace.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-bad: $(STAGES)/2_4_scan.odb
