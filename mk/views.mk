@@ -194,7 +194,7 @@ check-spares-bad: $(STAGES)/3_3_stitch.odb scripts/check_spares.tcl tests/cases/
 	@if CHECK_DB=$(CHECK_DIR)/cases/spares_disturbed.odb CHECK_PLAN=$(SPARE_PLAN) timeout 600 $(VIEWS_OPENROAD) \
 		scripts/check_spares.tcl > $(CHECK_DIR)/check_spares_bad.log 2>&1; then \
 		echo "check_spares passed a database with disturbed spares"; exit 1; \
-	elif grep -q "^FAIL spares: spare_g000_nand2_0 is NAND2x1_ASAP7_75t_L, planned NAND2xp5_ASAP7_75t_L" $(CHECK_DIR)/check_spares_bad.log && \
+	elif grep -q "^FAIL spares: spare_g000_nand2_0 is NAND2x2_ASAP7_75t_L, planned NAND2x1_ASAP7_75t_L" $(CHECK_DIR)/check_spares_bad.log && \
 		grep -q "^FAIL spares: spare_g001_inv_0 (INVx2_ASAP7_75t_L) was removed" $(CHECK_DIR)/check_spares_bad.log && \
 		grep -q "^FAIL spares: spare_g002_xor2_0 is not dont_touch" $(CHECK_DIR)/check_spares_bad.log; then \
 		grep "^FAIL" $(CHECK_DIR)/check_spares_bad.log; echo "check_spares failed it, as expected"; \

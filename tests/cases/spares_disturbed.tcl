@@ -12,8 +12,12 @@ if {$resized eq "NULL" || $removed eq "NULL" || $loosened eq "NULL"} {
     error "the database lacks the spares that this case disturbs"
 }
 
+# A resize to the planned master would disturb nothing
+if {[[$resized getMaster] getName] eq "NAND2x2_ASAP7_75t_L"} {
+    error "spare_g000_nand2_0 is planned as NAND2x2_ASAP7_75t_L, so it cannot be resized to it"
+}
 $resized setDoNotTouch 0
-if {![$resized swapMaster [$db findMaster NAND2x1_ASAP7_75t_L]]} { error "swapMaster failed" }
+if {![$resized swapMaster [$db findMaster NAND2x2_ASAP7_75t_L]]} { error "swapMaster failed" }
 $resized setDoNotTouch 1
 set tie_net [$block findNet spare_g001_lo]
 $tie_net setDoNotTouch 0
