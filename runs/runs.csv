@@ -120,3 +120,10 @@ run23,cts,59.4,0.0,25.4,,,12027.3,72b7fd2,"gate +56.6 met"
 run23,grt,75.7,0.0,25.7,0.00%,,12029.0,72b7fd2,"gate +56.6 met"
 run23,route,60.9,0.0,25.5,,0,12029.0,72b7fd2,"gate 0 met; ECO added 22 hold buffers"
 run23,final,61.0,0.0,25.5,,0,12030.6,72b7fd2,"90161 cells, SLVT 10.5%; SIGNOFF PASS (29 checks, lock and rebuilt among them); setup +61.0 ps at SS, hold +6.8 ps at FF; check-rc -0.93%, 62.9%, 14.1 ps; netlists and LEF equal to run 22's; make signoff failed on check-rc's wrapper alone"
+run24,synth,195.3,0.0,-8.7,,,11285.9,a53460c,"repeat of the release run: make signoff in a clean checkout of a53460c, every gate enforced; gate +188.6 met"
+run24,gplace,130.0,0.0,11.5,,,11822.7,a53460c,"gate +113.2 met"
+run24,dplace,127.0,0.0,11.8,,,11949.8,a53460c,"gate +113.2 met"
+run24,cts,59.4,0.0,25.4,,,12027.3,a53460c,"gate +56.6 met"
+run24,grt,75.7,0.0,25.7,0.00%,,12029.0,a53460c,"gate +56.6 met"
+run24,route,60.9,0.0,25.5,,0,12029.0,a53460c,"gate 0 met; ECO added 22 hold buffers"
+run24,final,61.0,0.0,25.5,,0,12030.6,a53460c,"90161 cells, SLVT 10.5%; SIGNOFF PASS (29 checks); setup +61.0 ps at SS, hold +6.8 ps at FF; netlists and LEF equal to run 23's; both own known misses waived by their rows; make signoff exit 0"

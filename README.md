@@ -28,10 +28,14 @@ Release 1.3 is commit 72b7fd2, tagged `v1.3`; its notes are in
 72b7fd2 beside the locked limits, into an empty build folder, in one
 command: every stage to GDS, every stage gate (each of which fails the
 target when missed), the hand-off views, the whole `signoff run --record`
-and our own checks. Later commits change documents, run records, the
-project's own rows in `signoff/pending`, `runs/signoff.csv` (the figures
-that run 23 wrote) and the known-miss wrapper of `check-rc` (71eb671), and
-no input of a stage.
+and our own checks. Run 24 (`runs/run24_ci_and_release_repeat.rst`) is the
+same command in a clean checkout of a53460c, and it gave the same
+netlists, LEF abstract and figures and ended without error. Later commits
+change documents, run records, the project's own rows in
+`signoff/pending`, `runs/signoff.csv` (the figures that run 23 wrote, and
+run 24 wrote again unchanged), the known-miss wrapper of `check-rc`
+(71eb671), and CI's `check-floorplan` and the bad case of `check-spares`
+(a53460c, 9cdb379), and no input of a stage.
 
 The release changes, against release 1.2 (2421d26, tagged `v1.2`, run 16):
 
@@ -59,8 +63,8 @@ The release changes, against release 1.2 (2421d26, tagged `v1.2`, run 16):
 `make signoff` in run 23 ended with an error from `check-rc` alone: the
 long-net figure is a listed miss, but the check's known-miss wrapper did not
 take the check's own summary line (`FAIL rc_correlation: 1 of 4 checks
-failed`). The wrapper was mended in 71eb671, and `make check-rc`
-with it on run 23's routed database passes as a known miss.
+failed`). The wrapper was mended in 71eb671, and in run 24 both own known
+misses were waived by their rows and `make signoff` ended without error.
 
 `signoff run --release` was not run, because items of the project's own are
 open (below and in `signoff/pending` under the key `flow`, which the
@@ -185,7 +189,7 @@ numpy (for the RC fit). `build/` is where every result goes.
 
 ## What is closed and what is open
 
-Closed, on run 23 (the release run at 72b7fd2):
+Closed, on run 23 (the release run at 72b7fd2) and run 24 (the same at a53460c):
 - Every check of the sign-off command: timing at every corner in both modes
   on the extracted final database, slew and capacitance, equivalence with
   the RTL (rtl) and the synthesized netlist (equiv), gatesim, bench (with
@@ -219,11 +223,10 @@ Closed, on run 23 (the release run at 72b7fd2):
   items only (below).
 - The flow hand-over: `doc/flow.rst`, the technology settings split from the
   block's own, and the satd_lane reuse trial (`runs/reuse_satd_lane.rst`).
-- CI: `.ci/run` passed on the landing of f86947c (95 minutes). It was not
-  run locally on this release. Its new parts were run alone: the testbench
-  faults (`check-bench-bad`, all three cases), `check-known-miss-bad`, and
-  `check-utilization` as a known miss on run 22's floorplan; `signoff run
-  --early` on run 22's placement passed (5 checks).
+- CI: `.ci/run` passed in a clean clone of 9cdb379 into an empty build
+  folder (105 minutes, run beside run 24), with `check-floorplan` and
+  `check-utilization` passing on the floorplan as known misses and every
+  bad case failing as expected (`runs/run24_ci_and_release_repeat.rst`).
 
 Open (in `signoff/pending` under the key `flow`):
 - Utilization at the floorplan: 56.5% against 52% within one point. The
@@ -231,7 +234,10 @@ Open (in `signoff/pending` under the key `flow`):
   11,286 um2 of cells, against 9,759 um2 in release 1.2 (+15.6%). The
   outline is fixed at RTL freeze by the limits, and downsizing every cell to
   the smallest allowed one of its function would free 83 um2 of the 1,330
-  needed. `check-utilization` fails on it and passes only as a known miss.
+  needed. `check-utilization` and CI's `check-floorplan` fail on it and pass
+  only as a known miss. Of the cells counted, 364 um2 (1.1 points) are the 8,331 tie
+  cells that hold the scan inputs low until the chains are stitched, and
+  stitching removes every one (counted on run 23's databases).
 - RC correlation, long nets: 62.9% of 7,162 nets within 15% against 90%. One value per layer reaches at
   most 76.5% on this block (record of run 8, section RC correlation),
   because coupling varies along the nets; the least-squares fit of run 6,
