@@ -92,7 +92,8 @@ package bipred_search_model_pkg;
         cfg.range_v = (data[13:8] > 32) ? 32 : int'(data[13:8]);
       end
       REG_LAMBDA: cfg.lambda = int'(data[7:0]);
-      REG_VIEW:   cfg.view = int'($signed(data[3:0]));
+      // A write of 0 stores 1 (specification, section Errata)
+      REG_VIEW:   cfg.view = (data[3:0] == 0) ? 1 : int'($signed(data[3:0]));
       REG_PASSES: cfg.passes = (data[2:0] == 0) ? 1 : (data[2:0] > 4) ? 4 : int'(data[2:0]);
       default: ;
     endcase

@@ -62,7 +62,9 @@ module ring_node (
             lambda <= frame_data[7:0];
           end
           ADDRESS_VIEW: begin
-            view_distance <= frame_data[3:0];
+            // A view distance of 0 would scale every neighbor disparity to zero, so a write
+            // of 0 stores 1, as PASSES does (specification, section Errata).
+            view_distance <= (frame_data[3:0] == 4'd0) ? 4'd1 : frame_data[3:0];
           end
           default: begin
             if (frame_data[2:0] == 3'd0) begin
