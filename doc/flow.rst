@@ -560,14 +560,16 @@ database, and the own checks run the first on the final one.
 Functional ECO in the metal layers
 ----------------------------------
 
-A change found after the base layers are made goes in as a patch in
+A change found after the base layers are made can go in as a patch in
 ``eco/`` and a metal-only ECO on the base's final database, using the spare
-cells. ``rtl/``, ``model/`` and ``tb/`` keep the base's sources, so ``make``
-still rebuilds the base. The stages are in ``mk/functional_eco.mk``. They run
-at commit f86947c, whose Makefile includes that file and whose sources the
-erratum patches fit. The base has changed since (its RTL, its don't-use list
-and its spare masters), so the present Makefile leaves the file out, and
-neither the build nor CI runs it:
+cells, while ``rtl/``, ``model/`` and ``tb/`` keep the base's sources. The
+stages are in ``mk/functional_eco.mk``. They run at commit f86947c, whose
+Makefile includes that file and whose sources the patches of erratum 1 fit.
+Erratum 1 is now mended in the sources themselves and laid out anew, so the
+patches no longer apply, and the present Makefile leaves the file out:
+neither the build nor CI runs it. The stages stay for the next change in
+the metal layers, whose patches would be written against the sources of its
+own base:
 
 ===================  =================================================================
 Target               What it does

@@ -265,8 +265,8 @@ Address  Name        Bits       Field                                           
 Unused bits read as 0. A write of ``range_h`` above 40, ``range_v`` above 32
 or ``passes`` above 4 stores the maximum, and a write of ``passes`` = 0
 stores 1, so that a read returns the value in use. A write of
-``view_distance`` = 0 stores 0 (erratum 1, in the specification's section
-Errata, whose fix is planned for release 1.4). Addresses 5 to 7 read as 0.
+``view_distance`` = 0 stores 1 (specification, section Errata). Addresses 5
+to 7 read as 0.
 
 Configuration crossing
 ----------------------

@@ -487,21 +487,17 @@ clock tree, scan, hold and repair buffers                       5,000
 Errata
 ------
 
-Erratum 1: a view distance of 0 (fix planned for release 1.4)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Erratum 1: a view distance of 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Up to release 1.3 a ring write of 0 to VIEW stores 0. A dependent view is never at distance 0 from the base
-view, and with ``tb = 0`` the scaling of section Start pairs gives ``dsf = 0``,
-so every neighbor disparity with ``td`` other than 0 is scaled to (0, 0): the
-start pairs lose the neighbors' disparities without any error being seen.
-The fix, planned for release 1.4, stores 1 on a write of 0 to VIEW, as a
-write of 0 to PASSES does, so that a read returns the value in use. Other
-values are stored as before.
+A dependent view is never at distance 0 from the base view. With ``tb = 0``
+the scaling of section Start pairs would give ``dsf = 0``, so every neighbor
+disparity with ``td`` other than 0 would be scaled to (0, 0), and the start
+pairs would lose the neighbors' disparities without any error being seen.
+A ring write of 0 to VIEW therefore stores 1, as a write of 0 to PASSES
+does, so that a read returns the value in use. Other values are stored as
+written.
 
-At the ports, with the fix: a ring read of VIEW after a write of 0 returns 1
-(release 1.3 returns 0), and a request header taken after that write scales
-the neighbor disparities to a view distance of 1.
-
-The change is planned in the metal layers alone, on the spare cells of
-release 1.3 (section Spare cells): the view distance register's bit 0 takes its
-write data through new gates that force it to 1 when the written field is 0.
+At the ports: a ring read of VIEW after a write of 0 returns 1, and a
+request header taken after that write scales the neighbor disparities to a
+view distance of 1.

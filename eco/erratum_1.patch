@@ -1,5 +1,6 @@
-Erratum 1 (release 1.4): a ring write of 0 to VIEW stores 1. Applied by make to a copy of the
-release 1.3 sources (build/eco/src); the sources in rtl/, model/ and tb/ stay those of release 1.3.
+Erratum 1: a ring write of 0 to VIEW stores 1. Applied by mk/functional_eco.mk at commit f86947c
+to a copy of that commit's sources (build/eco/src). The sources in rtl/ and model/ carry the same
+change since 86e34a7, so this patch no longer applies to them.
 
 diff --git a/model/bipred_search_model.sv b/model/bipred_search_model.sv
 index 00c4da4..d1c0874 100644

@@ -1,4 +1,4 @@
-Erratum 1 (release 1.4), testbench: +test=ring writes 0 to VIEW and reads 1, writes other values (3, -2, 2, 4, -8) and reads
+Erratum 1, testbench (applies at commit f86947c; tb/ carries this case since 86e34a7): +test=ring writes 0 to VIEW and reads 1, writes other values (3, -2, 2, 4, -8) and reads
 them back, and checks a block whose neighbor disparity (td = 2) is scaled to a view distance of 1. Applied after eco/erratum_1.patch.
 
 --- a/tb/bipred_search_tb.sv

@@ -1,6 +1,6 @@
-# Functional ECO of erratum 1 on the final database, in spare cells only
-# The Makefile includes this file at commit f86947c, where the erratum patches apply; it is
-# outside the build and CI since.
+# Functional ECO on the final database, in spare cells only, as carried out for erratum 1
+# The Makefile includes this file at commit f86947c, where the erratum patches apply. Erratum 1
+# is mended in the sources themselves since, so this file is outside the build and CI.
 
 ECO := build/eco
 ECO_SRC := $(ECO)/src

@@ -1,14 +1,15 @@
 include = "signoff/bipred_search.limits.toml"
 design = "eco/design.json"
 
-# Release 1.4: erratum 1 in the metal layers of release 1.3. The sources are release 1.3's
-# with the patches in eco/, in the copy build/eco/src, whose synthesis is the new netlist.
+# Erratum 1 in the metal layers of the base at commit f86947c, where this configuration runs.
+# The sources are that base's with the patches in eco/, in the copy build/eco/src, whose
+# synthesis is the new netlist.
 [files]
 synth = "build/eco/src/build/synth/1_synth.v"
 odb = "build/eco/final/6_final.odb"
 gds = "build/eco/final/6_final.gds"
 
-# Release 1.3's final database, rebuilt in the same make signoff
+# The base's final database, rebuilt in the same make
 [frozen]
 start = "build/final/6_final.odb"
 keep = ["base_layers", "pins", "outline"]
@@ -90,7 +91,7 @@ top = "bipred_search_tb"
 files = ["build/eco/src/model/bipred_search_model.sv", "build/eco/src/tb/bipred_search_tb.sv", "build/eco/src/tb/clock_gate_probes.sv"]
 plusargs = ["+test=gates"]
 
-# Hand-off views of release 1.4, from the ECO database
+# Hand-off views from the ECO database
 [[rebuilt]]
 committed = "views/bipred_search.lef"
 built = "build/eco/views/bipred_search.lef"
