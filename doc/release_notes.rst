@@ -1,5 +1,70 @@
-bipred_search release 1.3
+bipred_search release 1.4
 ==========================
+
+Release 1.4 is commit 6882884, tagged ``v1.4``. Its figures all come from
+one release run: run 26 (record "Runs 25 and 26: erratum 1 mended in the RTL
+and laid out anew"), ``make signoff`` in a clean checkout of 6882884 beside
+the locked limits, into an empty build folder. Its sign-off: SIGNOFF PASS, 29 checks passed (lock and rebuilt
+among them); frozen, antenna, levels, faults and record not applicable.
+Every stage gate was enforced and met, and ``make signoff`` ended without
+error, with ``check-utilization`` and ``check-rc`` as known misses.
+
+Changes since release 1.3
+-------------------------
+
+- Erratum 1 is mended: a ring write of 0 to VIEW stores 1, as a write of 0 to
+  PASSES does, and other values are stored as written (specification,
+  section Errata; interface, section Register ring). Release 1.3 stored 0,
+  and a request header taken after such a write scaled every neighbor
+  disparity with ``td`` other than 0 to (0, 0). The testbench run ``ring``
+  writes 0 to VIEW, reads 1 back, and searches a block whose best pair
+  depends on a neighbor disparity scaled to a view distance of 1.
+- The mend is in the RTL, so the block is laid out anew by the same flow.
+  The Liberty views are those of the new database; the LEF abstract is
+  unchanged.
+
+Figures of the release
+----------------------
+
+================================  ===================  =======================================
+Target                            Limit                Release 1.4 (run 26)
+================================  ===================  =======================================
+Setup, sign-off                   0 at every corner    +67.8 ps at SS, +146.8 ps at TT,
+                                                       +176.9 ps at FF
+Hold, sign-off                    0 at every corner    +25.8 ps at SS, +16.0 ps at TT,
+                                                       +9.4 ps at FF
+Slew and capacitance              Liberty and SDC      no pin over at SS, TT or FF
+Synthesis gate                    +188.6 ps            +195.3 ps, met
+Global placement gate             +113.2 ps            +130.0 ps, met
+Detailed placement gate           +113.2 ps            +127.4 ps, met
+Clock tree gate                   +56.6 ps             +77.4 ps, met
+Global route (6%)                 +56.6 ps             +86.2 ps, met
+Routed gate                       0                    +67.8 ps routed, +67.8 ps final, met
+RC total capacitance              5%                   -0.66%, met
+RC nets over 20 um within 15%     90%                  62.9%, not met
+RC WNS, estimate to extracted     25 ps                18.4 ps, met
+Timing model against the block    10 ps a port         7.8 ps largest, met
+Utilization at the floorplan      52%, one point       56.5%, not met
+Cells                                                  85,800 synthesized, 90,905 routed
+SLVT share                        25%                  8.0% routed
+Power on the workload                                  112.8 mW
+IR drop                           2%                   1.42%
+``lane_cycles_per_candidate``     17.0                 16.58
+``turn_cycles``                   13                   12
+================================  ===================  =======================================
+
+Open in this release
+--------------------
+
+- Utilization at the floorplan (56.5% against 52%), since the kit's
+  don't-use list grew the cells in an outline fixed at RTL freeze.
+- The long-net RC figure, which one value per layer does not reach on this
+  block.
+- About 90,000 cells against the planned 50,000.
+- ``signoff run --release``, which is not run while an item is open.
+
+Release 1.3
+===========
 
 Release 1.3 is commit 72b7fd2, tagged ``v1.3``. Its figures all come from
 one release run: run 23 (record "Runs 22 and 23: the kit's don't-use list,

@@ -127,3 +127,17 @@ run24,cts,59.4,0.0,25.4,,,12027.3,a53460c,"gate +56.6 met"
 run24,grt,75.7,0.0,25.7,0.00%,,12029.0,a53460c,"gate +56.6 met"
 run24,route,60.9,0.0,25.5,,0,12029.0,a53460c,"gate 0 met; ECO added 22 hold buffers"
 run24,final,61.0,0.0,25.5,,0,12030.6,a53460c,"90161 cells, SLVT 10.5%; SIGNOFF PASS (29 checks); setup +61.0 ps at SS, hold +6.8 ps at FF; netlists and LEF equal to run 23's; both own known misses waived by their rows; make signoff exit 0"
+run25,synth,195.3,0.0,-8.7,,,11286.1,86e34a7,"erratum 1 mended in the RTL: make signoff in a clean checkout of 86e34a7, every gate enforced; gate +188.6 met"
+run25,gplace,130.0,0.0,11.6,,,11908.8,86e34a7,"gate +113.2 met"
+run25,dplace,127.4,0.0,12.0,,,12036.1,86e34a7,"gate +113.2 met"
+run25,cts,77.4,0.0,25.1,,,12104.6,86e34a7,"gate +56.6 met; worst u_request_slice.pin_data[43] (md_req_data port path)"
+run25,grt,86.2,0.0,25.5,0.00%,,12106.6,86e34a7,"gate +56.6 met"
+run25,route,67.8,0.0,25.8,,0,12106.6,86e34a7,"gate 0 met; ECO attempt 1 stopped on DRT-1231, attempt 2 added 29 hold buffers and routed 62 nets, 0 violations"
+run25,final,67.8,0.0,25.8,,0,12108.7,86e34a7,"90905 cells, SLVT 8.0%; setup +67.8 ps at SS, hold +9.4 ps at FF; SIGNOFF FAIL on rebuilt alone (the checkout held release 1.3's views; LEF equal); check-rc -0.66%, 62.9%, 18.4 ps; views copied to 6882884"
+run26,synth,195.3,0.0,-8.7,,,11286.1,6882884,"release run of 1.4: make signoff in a clean checkout of 6882884, every gate enforced; gate +188.6 met"
+run26,gplace,130.0,0.0,11.6,,,11908.8,6882884,"gate +113.2 met"
+run26,dplace,127.4,0.0,12.0,,,12036.1,6882884,"gate +113.2 met"
+run26,cts,77.4,0.0,25.1,,,12104.6,6882884,"gate +56.6 met"
+run26,grt,86.2,0.0,25.5,0.00%,,12106.6,6882884,"gate +56.6 met"
+run26,route,67.8,0.0,25.8,,0,12106.6,6882884,"gate 0 met; ECO as in run 25 (retry after DRT-1231, 29 hold buffers, 0 violations)"
+run26,final,67.8,0.0,25.8,,0,12108.7,6882884,"90905 cells, SLVT 8.0%; SIGNOFF PASS (29 checks, lock and rebuilt among them); setup +67.8 ps at SS, hold +9.4 ps at FF; netlists, views and signoff.csv equal to run 25's; both own known misses waived by their rows; make signoff exit 0"

@@ -13,103 +13,86 @@ registers are in `doc/interface.rst`, and the design review is
 
 ![Routed layout](runs/routed.png)
 
-The picture shows the routed layout of release run 23 with M1 to M3, their
-vias and the cell outlines hidden: the power straps on M5 to M9, the M4 to
-M7 signal wiring of the lanes along the spine and of the SRAM banks along
-the north and south edges. It is written by `scripts/layout_picture.py`
-from the DEF of the ECO database, the final one before fill (the command
-is in `runs/run22_kit_list_and_reset.rst`).
+The picture shows the routed layout of run 25 with M1 to M3, their vias and
+the cell outlines hidden: the power straps on M5 to M9, the M4 to M7 signal
+wiring of the lanes along the spine and of the SRAM banks along the north and
+south edges. Release run 26 gave the same netlists and figures. It is written
+by `scripts/layout_picture.py` from the DEF of the ECO database, the final one
+before fill (the command is in `runs/run22_kit_list_and_reset.rst`).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 72b7fd2, tagged `v1.3`; its notes are in
-`doc/release_notes.rst`. Its figures come from run 23
-(`runs/run22_kit_list_and_reset.rst`): `make signoff` in a clean checkout of
-72b7fd2 beside the locked limits, into an empty build folder, in one
-command: every stage to GDS, every stage gate (each of which fails the
-target when missed), the hand-off views, the whole `signoff run --record`
-and our own checks. Run 24 (`runs/run24_ci_and_release_repeat.rst`) is the
-same command in a clean checkout of a53460c, and it gave the same
-netlists, LEF abstract and figures and ended without error. Later commits
-change documents, run records, the project's own rows in
-`signoff/pending`, `runs/signoff.csv` (the figures that run 23 wrote, and
-run 24 wrote again unchanged), the known-miss wrapper of `check-rc`
-(71eb671), and CI's `check-floorplan` and the bad case of `check-spares`
-(a53460c, 9cdb379), and no input of a stage.
+Release 1.4 is commit 6882884, tagged `v1.4`; its notes are in
+`doc/release_notes.rst`. Its figures come from run 26
+(`runs/run25_erratum_1.rst`): `make signoff` in a clean checkout of 6882884
+beside the locked limits, into an empty build folder, in one command: every
+stage to GDS, every stage gate (each of which fails the target when missed),
+the hand-off views, the whole `signoff run --record` and our own checks.
+Later commits change documents, run records, the project's own rows in
+`signoff/pending` and `runs/signoff.csv` (the figures that run 26 wrote), and
+no input of a stage.
 
-The release changes, against release 1.2 (2421d26, tagged `v1.2`, run 16):
+The release changes, against release 1.3 (72b7fd2, tagged `v1.3`, runs 23 and
+24):
 
-- **Configuration after a core reset.** The ring side of the configuration
-  crossing raised its request while the core was in reset, and the first
-  request header after the release took that stale set. It now starts no
-  handshake, and withdraws one that the core has not answered, while it sees
-  the core in reset (`rtl/config_sync.sv`; interface, section Configuration
-  crossing). The testbench run `reset_config` covers the bring-up order and
-  a core reset during operation, and `check-bench-bad` shows it failing on the
-  unrepaired node.
-- **The kit's don't-use list.** The technology setup keeps the platform's
-  bars on the fractional drives (`*x1p*`, `*xp*`) and lifts only the scan
-  twins and the clock gates that full scan and the lane and bank gates need
-  (flow document, section Technology setup). The cells grew, and the
-  floorplan's utilization with them (a listed miss, below).
-- **Stage gates that fail.** A missed gate fails its report target, and so
-  `make signoff` and CI; nothing prints a miss and goes on.
-- **Spare cells** in the base layers: 73 groups of 13 spare gates, each with
-  its own tie cell, on a 20 um grid (specification, section Spare cells).
-  949 spares, 1.11% of the other standard cells.
-- **The tree's last setup pass** runs in a session of its own
-  (`flow/cts_setup.tcl`).
-
-`make signoff` in run 23 ended with an error from `check-rc` alone: the
-long-net figure is a listed miss, but the check's known-miss wrapper did not
-take the check's own summary line (`FAIL rc_correlation: 1 of 4 checks
-failed`). The wrapper was mended in 71eb671, and in run 24 both own known
-misses were waived by their rows and `make signoff` ended without error.
+- **Erratum 1 mended.** A ring write of 0 to VIEW stores 1, and other values
+  are stored as written (specification, section Errata; interface, section
+  Register ring). The ring node (`rtl/ring_node.sv`) and the reference model's
+  register write, which the bench's register model uses, do this, and the
+  testbench run `ring` writes 0 to VIEW, reads 1 back, and searches a block
+  whose best pair depends on a neighbor disparity scaled to a view distance
+  of 1 (86e34a7). That case fails on release 1.3's RTL.
+- **A new layout.** The change went into the RTL, so the block was laid
+  out anew by the same flow. The hand-off views are those of the new
+  database; the LEF abstract is unchanged.
 
 `signoff run --release` was not run, because items of the project's own are
 open (below and in `signoff/pending` under the key `flow`, which the
-sign-off command leaves to the project). Release 1.2 is 2421d26 (run 16),
-1.1 is 6a9caf3 (run 14) and 1.0 is 8c05eee (run 12).
+sign-off command leaves to the project). Release 1.3 is 72b7fd2 (runs 23
+and 24), 1.2 is 2421d26 (run 16), 1.1 is 6a9caf3 (run 14) and 1.0 is 8c05eee
+(run 12).
 
-The functional ECO of erratum 1 (specification, section Errata) was carried
-out on the spare cells of run 17 at commit f86947c: the patches in `eco/`,
-`mk/functional_eco.mk`, `flow/functional_eco_*` and
-`signoff/bipred_search_eco.toml` run at that commit (flow document, section
-Functional ECO in the metal layers). The base has changed since, so the
-Makefile no longer includes them, and neither `make signoff` nor CI runs them.
+The metal-only ECO stages (the patches in `eco/`, `mk/functional_eco.mk`,
+`flow/functional_eco_*` and `signoff/bipred_search_eco.toml`) run at commit
+f86947c, where they carried erratum 1 into run 17's base (flow document,
+section Functional ECO in the metal layers). The sources carry that change
+since 86e34a7, so the patches no longer apply to them. The Makefile does not
+include these stages, and neither `make signoff` nor CI runs them.
 
 ## Targets and results
 
-| Target | Limit | Run 23 (release 1.3, 72b7fd2) | Run 16 (release 1.2, 2421d26) |
+| Target | Limit | Run 26 (release 1.4, 6882884) | Run 23 (release 1.3, 72b7fd2) |
 |---|---|---|---|
-| Clock, setup | 943 ps at SS, extracted, 5% OCV | +61.0 ps at SS (sign-off), +135.7 ps at TT, +166.1 ps at FF | +68.8 ps at SS, +140.9 ps at TT, +179.6 ps at FF |
-| Hold | 0 at every corner | +25.5 ps at SS, +13.9 ps at TT, +6.8 ps at FF | +26.6 ps at SS, +15.8 ps at TT, +10.0 ps at FF |
-| Synthesis gate | +188.6 ps (20%) | +195.3 ps, met | +194.6 ps, met |
-| Global placement gate | +113.2 ps (12%) | +130.0 ps, met (+127.0 ps after detailed placement) | +130.0 ps, met |
-| Clock tree gate | +56.6 ps (6%) | +59.4 ps, met | +65.2 ps, met |
-| Global route (6%) | +56.6 ps | +75.7 ps, met, no overflow | +71.3 ps, met |
-| Routed gate | 0, extracted, OCV | +60.9 ps routed, +61.0 ps final; +61.0 ps in sign-off; met | +68.2 ps routed, +68.8 ps final |
-| RC: total capacitance | within 5% | -0.93%, met | +0.46%, met |
-| RC: nets over 20 um within 15% | at least 90% | 62.9% of 7,162, **not met** (a listed miss) | 65.0%, **not met** |
-| RC: WNS estimate to extracted | within 25 ps | 14.1 ps, met | 3.1 ps, met |
-| Timing model against the block (our check) | within 10 ps a port, SS and FF | largest 7.9 ps, met | largest 6.4 ps, met |
+| Clock, setup | 943 ps at SS, extracted, 5% OCV | +67.8 ps at SS (sign-off), +146.8 ps at TT, +176.9 ps at FF | +61.0 ps at SS, +135.7 ps at TT, +166.1 ps at FF |
+| Hold | 0 at every corner | +25.8 ps at SS, +16.0 ps at TT, +9.4 ps at FF | +25.5 ps at SS, +13.9 ps at TT, +6.8 ps at FF |
+| Synthesis gate | +188.6 ps (20%) | +195.3 ps, met | +195.3 ps, met |
+| Global placement gate | +113.2 ps (12%) | +130.0 ps, met (+127.4 ps after detailed placement) | +130.0 ps, met (+127.0 ps) |
+| Clock tree gate | +56.6 ps (6%) | +77.4 ps, met | +59.4 ps, met |
+| Global route (6%) | +56.6 ps | +86.2 ps, met, no overflow | +75.7 ps, met |
+| Routed gate | 0, extracted, OCV | +67.8 ps routed, +67.8 ps final; +67.8 ps in sign-off; met | +60.9 ps routed, +61.0 ps final |
+| RC: total capacitance | within 5% | -0.66%, met | -0.93%, met |
+| RC: nets over 20 um within 15% | at least 90% | 62.9% of 6,966, **not met** (a listed miss) | 62.9% of 7,162, **not met** |
+| RC: WNS estimate to extracted | within 25 ps | 18.4 ps, met | 14.1 ps, met |
+| Timing model against the block (our check) | within 10 ps a port, SS and FF | largest 7.8 ps, met | largest 7.9 ps, met |
 | `lane_cycles_per_candidate` | at most 17.0 | 16.58 | 16.58 |
 | `turn_cycles` | at most 13 | 12 | 12 |
-| Cells | synthesis at most 100,000 | 85,797 synthesized, 90,161 routed (fill, decap and taps aside) | 84,618 synthesized, 89,225 routed |
-| SLVT share | at most 25% | 3.4% synthesized, 10.5% routed | 0.5% synthesized, 7.3% routed |
-| Outline and utilization | 4:3, 52% at RTL freeze | die 215.784 x 162.000 um (goal met); 56.5% at the floorplan, **not met** (`check-utilization`, a listed miss) | the same die; 52.0% at the floorplan |
-| Slew and capacitance | Liberty and SDC limits | no pin over at SS, TT or FF in either mode (worst 0.266 ns against 0.32 ns) | no pin over (worst 0.287 ns) |
-| Static IR drop | 2% per rail | 1.42%, ir passes | 1.41% |
-| Power on the workload | | 112.6 mW | 104.4 mW |
+| Cells | synthesis at most 100,000 | 85,800 synthesized, 90,905 routed (fill, decap and taps aside) | 85,797 synthesized, 90,161 routed |
+| SLVT share | at most 25% | 3.4% synthesized, 8.0% routed | 3.4% synthesized, 10.5% routed |
+| Outline and utilization | 4:3, 52% at RTL freeze | die 215.784 x 162.000 um (goal met); 56.5% at the floorplan, **not met** (`check-utilization`, a listed miss) | the same die; 56.5% at the floorplan |
+| Slew and capacitance | Liberty and SDC limits | no pin over at SS, TT or FF in either mode (worst 0.271 ns against 0.32 ns) | no pin over (worst 0.266 ns) |
+| Static IR drop | 2% per rail | 1.42%, ir passes | 1.42% |
+| Power on the workload | | 112.8 mW | 112.6 mW |
 | Routing, DRC, LVS | no marker | pass | pass |
 
-The release column comes from run 23's stage gates (`flow/stage_report.tcl`),
+The release column comes from run 26's stage gates (`flow/stage_report.tcl`),
 its whole `signoff run`, and `make check-rc` and `make check-timing-model`
-on its routed database and views. The stage reports and the stages that
-repair after the tree read the SDC a second time once the stage's
-parasitics are in place, so that the port budgets count from the register
-that sign-off picks. The tree gate's worst path is the `md_res_ready` port
-path into `u_result_slice.out_valid` (+59.4 ps; the next endpoint +76.9 ps).
+on its routed database and views, all inside its `make signoff`. The stage
+reports and the stages that repair after the tree read the SDC a second time
+once the stage's parasitics are in place, so that the port budgets count
+from the register that sign-off picks. The tree gate's worst path is the
+`md_req_data` port path into `u_request_slice.pin_data[43]` (+77.4 ps). The
+result port path into `u_result_slice.out_valid`, at +59.4 ps the worst in
+run 23, reads +77.5 ps.
 
 ## RTL freeze
 
@@ -119,9 +102,9 @@ half-rate slices (`rtl/input_slice.sv`, `rtl/output_slice.sv`), as the
 interface document now says (943e431). Release 1.3 changes
 `rtl/config_sync.sv` for a failing test: the ring side no longer starts or
 keeps a configuration handshake while the core is in reset (30d0d2d).
-Any further RTL change needs a reason from a report, a review finding or a
-failing test. Erratum 1 changes no file in `rtl/`: it is a patch in `eco/`,
-for the sources of f86947c.
+Release 1.4 changes `rtl/ring_node.sv` for erratum 1: a write of 0 to VIEW
+stores 1 (86e34a7). Any further RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Use
 
@@ -172,7 +155,8 @@ before capture and must fail on that line alone.
 The functional ECO's stages (`eco-source`, `eco-synth`, `eco-patch`,
 `eco-apply`, `eco-gds`, `eco-report` and `eco-compare`, outputs under
 `build/eco`) run at commit f86947c, whose Makefile includes
-`mk/functional_eco.mk`; the present Makefile does not.
+`mk/functional_eco.mk` and whose sources the patches in `eco/` fit; the
+present Makefile does not include them.
 
 The hand-off views of the release are committed in `views/` (LEF abstract, and
 Liberty models at SS, TT and FF, each with an `_early` view of minimum delays
@@ -189,44 +173,51 @@ numpy (for the RC fit). `build/` is where every result goes.
 
 ## What is closed and what is open
 
-Closed, on run 23 (the release run at 72b7fd2) and run 24 (the same at a53460c):
+Closed, on run 26 (the release run at 6882884) and run 25 (the same layout
+from a clean checkout of 86e34a7, before its views were committed):
 - Every check of the sign-off command: timing at every corner in both modes
   on the extracted final database, slew and capacitance, equivalence with
   the RTL (rtl) and the synthesized netlist (equiv), gatesim, bench (with
-  the run `reset_config`), coverage, mutants, drc, lvs, routing, clocks,
-  crossings, IR drop, power, grid, macros, placement, sdc, constrained,
-  exceptions, size, goals (die area included), rebuilt views and the locked
-  limits (lock).
+  the runs `reset_config` and `ring`), coverage, mutants, drc, lvs, routing,
+  clocks, crossings, IR drop, power, grid, macros, placement, sdc,
+  constrained, exceptions, size, goals (die area included), rebuilt views
+  and the locked limits (lock).
 - Every stage gate, enforced: synthesis, global and detailed placement, the
   tree, global routing, routed and final, each met at SS in the functional
   mode.
+- Erratum 1: a ring write of 0 to VIEW stores 1; the bench's case fails on
+  release 1.3's RTL and passes on this one (`runs/run25_erratum_1.rst`).
 - The first request header after a core reset takes the ring's registers as
   they stand after the release (testbench run `reset_config`, both cases).
 - The technology setup bars what the kit bars, but for the scan twins and
   the clock gates, with the reason in the flow document.
-- Spare cells: 949 spares in 73 groups, 1.07% of the other standard cells of
-  the final database, by function nand2 146, nor2 146, inv 146, aoi21 73,
-  oai21 73, ao22 73, xor2 73, xnor2 73, buf 73, sdff 73, with 73 ties.
+- Spare cells: 936 spares in 72 groups, 1.04% of the other standard cells of
+  the final database, by function nand2 144, nor2 144, inv 144, aoi21 72,
+  oai21 72, ao22 72, xor2 72, xnor2 72, buf 72, sdff 72, with 72 ties.
   Every unit's registers have a group within 25 um (100% of each unit's
-  registers, 3 to 52 groups a unit). `check-spares` passes on the final
-  database, and the eight scan chains leave the 73 spare flops off.
+  registers, 3 to 44 groups a unit). `check-spares` passes on the final
+  database, and the eight scan chains leave the 72 spare flops off.
 - RC correlation: total capacitance and the WNS figure.
-- The ECO stage runs unattended inside `make` (22 hold buffers on run 23, 44 nets routed again, no violation).
+- The ECO stage runs unattended inside `make`: in runs 25 and 26 its first
+  attempt stopped on a pin without access (DRT-1231), and the second, with
+  that cell's nets rerouted, added 29 hold buffers and routed 62 nets again
+  with no violation.
 - Our own checks on the release's final database and views: scan shift,
   capture and unload on all eight chains, the four-state reset, SLVT
-  (10.5%), the spare cells, the LEF abstract read back by `check-abstract`,
+  (8.0%), the spare cells, the LEF abstract read back by `check-abstract`,
   and the timing model (`check-timing-model`: each interface group of a
-  one-cell top with the block's Liberty view within 1.0 ps in setup and
-  7.8 ps in hold of the block at SS and FF, the largest port difference
-  7.9 ps, `load_data[19]` hold at SS, against 10 ps); every bad case fails
+  one-cell top with the block's Liberty view within 1.2 ps in setup and
+  5.2 ps in hold of the block at SS and FF, the largest port difference
+  7.8 ps, `load_data[90]` hold at SS, against 10 ps); every bad case fails
   as expected. `check-utilization` and `check-rc` fail on their listed
   items only (below).
 - The flow hand-over: `doc/flow.rst`, the technology settings split from the
   block's own, and the satd_lane reuse trial (`runs/reuse_satd_lane.rst`).
-- CI: `.ci/run` passed in a clean clone of 9cdb379 into an empty build
-  folder (105 minutes, run beside run 24), with `check-floorplan` and
-  `check-utilization` passing on the floorplan as known misses and every
-  bad case failing as expected (`runs/run24_ci_and_release_repeat.rst`).
+- CI: `.ci/run` passed in a clean clone of 6937f63 (the RTL of release 1.4
+  with its documents) into an empty build folder with an empty HOME (121
+  minutes, beside run 25), with `check-floorplan` and `check-utilization`
+  passing on the floorplan as known misses and every bad case failing as
+  expected (`runs/run25_erratum_1.rst`).
 
 Open (in `signoff/pending` under the key `flow`):
 - Utilization at the floorplan: 56.5% against 52% within one point. The
@@ -238,16 +229,13 @@ Open (in `signoff/pending` under the key `flow`):
   only as a known miss. Of the cells counted, 364 um2 (1.1 points) are the 8,331 tie
   cells that hold the scan inputs low until the chains are stitched, and
   stitching removes every one (counted on run 23's databases).
-- RC correlation, long nets: 62.9% of 7,162 nets within 15% against 90%. One value per layer reaches at
+- RC correlation, long nets: 62.9% of 6,966 nets within 15% against 90%. One value per layer reaches at
   most 76.5% on this block (record of run 8, section RC correlation),
   because coupling varies along the nets; the least-squares fit of run 6,
   the fit with the total held of run 8 and a fit to the detailed route's own
   lengths each fall short.
 
 Open in the README only:
-- Release 1.4 (erratum 1 by a metal-only ECO on the spares of release 1.3):
-  not made. The ECO stages ran on run 17's database at f86947c; they were
-  not run on release 1.3's base, whose spare masters changed.
 - Size: about 90,000 cells against the planned 50,000, at three lanes.
 - `signoff run --release`, not run while an item is open.
 
@@ -277,7 +265,7 @@ Known weaknesses of our own checks and of the testbench:
   it does not time the 12-period rule counted from the rise of `rst_n`.
 - The gate checks that catch the clock-gate mutants run in an extra bench,
   which does not count at a release. Three drawn mutants survive the
-  design's bench (23, 91 and 106 of run 23's draw): bit 17 of the group
+  design's bench (23, 91 and 106 of the draw in runs 23 and 25): bit 17 of the group
   being read, `ring_reset` inverted in the ring side's pending send, and the
   status shadow ignoring its acknowledge. The second keeps a send pending
   at all times, so the registers go out again and again with their current
